@@ -1,0 +1,202 @@
+Walnut-RX interface
+===================
+
+This is what is seen at the ports of ``walnut_rx`` and of its partition
+``walnut_slice``, and at the AXI4-Lite registers. The arithmetic, the pipeline
+and the loops are in the Walnut-RX specification. Every bus is little-endian
+(bit 0 is the least significant).
+
+Top-level ports
+---------------
+
+===================== ===== ===== ======== =====================================================
+port                  dir   width side     meaning
+===================== ===== ===== ======== =====================================================
+dsp_clk               in    1     west     main clock, 941 ps
+cfg_clk               in    1     west     dsp_clk divided by two, rising edges aligned
+dsp_rst_n             in    1     west     dsp reset, asynchronous assertion, low active
+cfg_rst_n             in    1     west     cfg reset, asynchronous assertion, low active
+adc_data              in    192   west     8 symbols, symbol j in bits 24j+23:24j
+adc_valid             in    1     west     adc_data holds a valid word
+ovl_south_data        in    48    south    symbols 6 and 7 of the block below, one cycle late
+scan_clk              in    1     south    scan shift clock, 10 ns
+scan_en               in    1     south    scan shift enable
+test_mode             in    1     south    selects scan_clk and opens every clock gate
+scan_in               in    20    south    scan chain inputs
+ovl_north_data        out   48    north    symbols 6 and 7 of in_reg, to the block above
+axi_*                 --    --    north    AXI4-Lite slave on cfg_clk (below)
+scan_out              out   20    north    scan chain outputs
+dec_data              out   32    east     decoded bits, bit 4m+q for position m, tributary q
+dec_valid             out   1     east     dec_data holds a decoded word
+===================== ===== ===== ======== =====================================================
+
+``ovl_north_data`` and ``ovl_south_data`` have their bits at the same x
+positions, so the overlap wires cross the chip-level channel between stacked
+copies straight. Within each, bits 23:0 are symbol 6 and bits 47:24 symbol 7,
+in the tributary order of ``adc_data``. ``ovl_north_data`` changes in every
+cycle, whatever RUN, reset or ``adc_valid`` do. ``dec_data`` is zero whenever
+``dec_valid`` is low. ``scan_out`` is low in functional mode.
+
+The AXI4-Lite port has 14-bit addresses and 32-bit data. It has no protection
+or cache signals.
+
+=============== ===== ===== ===============================
+port            dir   width
+=============== ===== ===== ===============================
+axi_awaddr      in    14
+axi_awvalid     in    1
+axi_awready     out   1
+axi_wdata       in    32
+axi_wstrb       in    4     ignored: every write is whole
+axi_wvalid      in    1
+axi_wready      out   1
+axi_bresp       out   2     0 OKAY, 2 SLVERR
+axi_bvalid      out   1
+axi_bready      in    1
+axi_araddr      in    14
+axi_arvalid     in    1
+axi_arready     out   1
+axi_rdata       out   32
+axi_rresp       out   2     0 OKAY, 2 SLVERR
+axi_rvalid      out   1
+axi_rready      in    1
+=============== ===== ===== ===============================
+
+Registers
+---------
+
+Registers are on cfg_clk and are cleared by cfg_rst_n alone. Addresses are
+byte addresses of 32-bit words.
+
+======= ============ ==== ================================================================
+address name         type fields (reset value)
+======= ============ ==== ================================================================
+0x0000  CTRL         RW   0 RUN (0), 1 IQ_SWAP (0), 2 CAP_MODE (0 equalized, 1 raw)
+0x0004  STATUS       RO   0 DSP_RESET, 1 RUNNING
+0x0008  LOOP         RW   3:0 KP (7), 11:8 KI (0)
+0x000C  TAP          RW   9:0 TAP_PERIOD (64), 20:16 MU (2)
+0x0010  CAP_CTRL     WO   0 ARM (write 1 to arm); reads as 0
+0x0014  CAP_STATUS   RO   0 BUSY, 1 DONE, 2 CUT, 24:16 COUNT
+0x2000  CAP_MEM      RO   capture memory of slice k at 0x2000 + 0x800k, word w at +8w,
+                          bits 31:0 at +0 and bits 63:32 at +4
+======= ============ ==== ================================================================
+
+Fields that are not listed read as 0, and writes to them are ignored. Any
+other address below 0x2000 reads as 0 with OKAY and ignores writes.
+
+* ``STATUS.DSP_RESET`` is 1 while the dsp side is held in reset.
+  ``STATUS.RUNNING`` is 1 from the cycle in which RUN opens the gates until
+  the sequencer has closed them again.
+* ``CAP_STATUS.BUSY`` is 1 from an accepted arm until the capture ends.
+  ``DONE`` is 1 when the last capture wrote all 256 words, ``CUT`` when it
+  ended early (RUN cleared, a dsp reset, or an arm with RUN clear). ``COUNT``
+  is the number of words written so far by the current or last capture. An
+  arm clears ``DONE``, ``CUT`` and ``COUNT``.
+* A change of ``IQ_SWAP`` reaches the output register within two dsp cycles.
+  ``KP``, ``KI``, ``TAP_PERIOD``, ``MU`` and ``CAP_MODE`` are read by the dsp
+  side in every cycle. They are meant to be set while RUN is clear.
+
+AXI4-Lite behaviour
+-------------------
+
+The port serves one transaction at a time. A write needs both its address and
+its data, and ``axi_awready`` and ``axi_wready`` rise together for one cycle.
+A read answers with ``axi_rvalid`` one cycle after ``axi_arready`` for a
+register, and after a few dsp cycles for a memory. ``axi_rdata`` and
+``axi_rresp`` are zero while ``axi_rvalid`` is low, and ``axi_bresp`` is zero
+while ``axi_bvalid`` is low. A register write takes effect in the cycle of its
+handshake, and a read accepted in any later cycle returns the new value.
+
+Where requests meet on one address or resource the outcome is fixed:
+
+============================================= ========================================================
+case                                          outcome
+============================================= ========================================================
+write and read pending in the same cycle      the write is served first
+memory write                                  SLVERR, nothing written
+memory read while a capture is busy           SLVERR at once, ``axi_rdata`` 0
+memory read while RUN is clear                served: the capture gate opens for the read
+arm while a memory read is in progress        waits for the read (one transaction at a time)
+arm while a capture is busy                   OKAY, ignored; the running capture goes on
+arm while RUN is clear                        OKAY; the capture ends at once with ``CUT``, ``COUNT`` 0
+RUN cleared during a capture                  the capture ends with ``CUT`` and its ``COUNT``
+dsp reset during a capture                    the capture ends with ``CUT`` and its ``COUNT``
+new memory read or arm during a dsp reset     not accepted until the dsp reset has ended
+memory read or arm accepted before a dsp      completed with SLVERR (and ``axi_rdata`` 0)
+reset that asserts before it is answered
+register access during a dsp reset            served as usual
+any access during a cfg reset                 not accepted; every ``axi_*`` output is low
+RUN set while the gates are closing           the closing is cancelled, and ``adc_valid`` is
+                                              unmasked two cycles after RUN is seen
+``TAP_PERIOD`` below the 19-cycle sweep       the period is the sweep; a value of 0 acts as 1
+============================================= ========================================================
+
+A memory read and a capture can never meet on the SRAM, because a read is
+refused while a capture is busy and an arm waits for a read. Software reads
+the memories after ``CAP_STATUS.BUSY`` has fallen.
+
+Resets at the ports
+-------------------
+
+A reset pin must be held low for at least 8 dsp_clk cycles (``dsp_rst_n``) or
+4 cfg_clk cycles (``cfg_rst_n``). The block's own reset ends four clock edges
+of its domain after the pin rises. An AXI access presented in the first cycle
+after ``cfg_rst_n`` or ``dsp_rst_n`` rises is held until the block's reset has
+ended, and is then served as in normal operation. The first word on
+``adc_data`` that counts after a dsp reset is the one presented with
+``adc_valid`` once RUN is set and unmasked.
+
+Partition ports
+---------------
+
+``walnut_slice`` is clocked from its ``clk`` pin (the slice's gated dsp_clk).
+Every input is registered at the slice boundary, and every output leaves a
+boundary register.
+
+================ ===== ===== ====== ==========================================================
+port             dir   width side   meaning
+================ ===== ===== ====== ==========================================================
+clk              in    1     west   gated dsp_clk (scan_clk in shift)
+rst_n            in    1     east   registered dsp reset, synchronous, low active
+smp_data         in    96    west   symbols 2k-2 to 2k+1, symbol 2k-2 in bits 23:0
+smp_valid        in    1     west   the word is qualified, v(t)
+dec_data         out   8     east   positions 2k and 2k+1, bit 4s+q
+dec_valid        out   1     east   v(t) at stage 10
+cap_data         out   64    east   capture word of stage 10
+cap_raw          in    1     east   capture word is the raw samples
+perr_data        out   12    east   sum of the four phase errors, signed
+rot_cos          in    9     east   cosine for the rotator, signed
+rot_sin          in    9     east   sine for the rotator, signed
+tap_data         in    80    east   one tap index: 8 values of 10 bits
+tap_index        in    2     east   tap index of tap_data
+tap_load         in    1     east   load tap_data into the shadow taps of tap_index
+tap_commit       in    1     east   copy the shadow taps to the active taps
+grad_snap        in    1     east   snapshot the gradient accumulators
+grad_index       in    2     east   tap index to read
+grad_data        out   192   east   8 snapshot values of 24 bits
+scan_in          in    4     east   scan chain inputs
+scan_out         out   4     east   scan chain outputs
+scan_en          in    1     east   scan shift enable
+test_mode        in    1     east   test mode
+================ ===== ===== ====== ==========================================================
+
+The eight values of one tap index, in ``tap_data`` (10 bits each) and
+``grad_data`` (24 bits each), are in this order from bit 0: XX real, XX
+imaginary, XY real, XY imaginary, YX real, YX imaginary, YY real, YY
+imaginary.
+
+Boundary timing, with "the cycle" meaning the cycle in which the slice's
+boundary register holds the value:
+
+* ``tap_load``: the shadow taps of ``tap_index`` take ``tap_data`` at the edge
+  that ends the cycle.
+* ``tap_commit``: the active taps take the shadow taps at the edge that ends
+  the cycle.
+* ``grad_snap``: the snapshot registers take the accumulators (this edge's
+  addition included) and the accumulators clear at the edge that ends the
+  cycle.
+* ``grad_index``: ``grad_data`` shows the snapshot of that index in the next
+  cycle.
+* ``rot_cos`` and ``rot_sin``: used by the rotator products in the cycle.
+* ``cap_raw``: selects the word that enters the capture register at the edge
+  that ends the cycle.

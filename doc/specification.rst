@@ -1,0 +1,468 @@
+Walnut-RX specification
+=======================
+
+Walnut-RX is the dual-polarization duobinary receiver block of an 800G O-band
+coherent-lite DSP. It equalizes, phase-corrects and decodes 8 consecutive
+symbols of both polarizations in every cycle of dsp_clk (1.0625 GHz, 941 ps)
+and delivers 32 decoded bits per cycle, without stalls. Each of the chip's four
+59.5 GBd wavelengths is split across seven copies of this block, stacked north
+to south. The target process is ASAP7.
+
+The block has two levels. The top, ``walnut_rx``, registers the samples,
+feeds four hardened partitions, closes the shared carrier-phase loop, runs the
+tap-update engine, owns the capture memories and the AXI4-Lite registers, and
+drives the decoded bits out. The partition, ``walnut_slice``, is placed four
+times (``u_slice0`` to ``u_slice3``) and handles two symbol positions each.
+
+Ports, registers and their behaviour at the boundary are given in the
+interface description (Walnut-RX interface). This document gives the function,
+the arithmetic, the timing of every loop, and the physical plan.
+
+Symbols and bits
+----------------
+
+Symbol ``j`` of a cycle (0 to 7, 0 oldest) occupies ``adc_data[24j+23:24j]``.
+Inside it the four tributaries are 6-bit two's complement values, in this
+order from the least significant bit:
+
+========== ===================
+tributary  bits of symbol j
+========== ===================
+XI         ``24j+5 : 24j``
+XQ         ``24j+11 : 24j+6``
+YI         ``24j+17 : 24j+12``
+YQ         ``24j+23 : 24j+18``
+========== ===================
+
+The line code is precoded duobinary on each tributary. The transmitter
+precodes bit ``b`` as ``p[n] = b[n] xor p[n-1]``, sends ``a = 2p - 1`` and the
+channel shapes it to ``a[n] + a[n-1]``, a three-level signal. A centre level
+therefore decodes as 1 and either outer level as 0, whatever its sign, and one
+bit is decoded from each tributary with no memory.
+
+The decoded bit of tributary ``q`` (0 XI, 1 XQ, 2 YI, 3 YQ) at output position
+``m`` (0 to 7) leaves on ``dec_data[4m+q]``. Slice ``k`` drives positions
+``2k`` and ``2k+1``, which is ``dec_data[8k+7:8k]``.
+
+The equalizer's reset taps put the main tap on ``x[n-1]`` (see below), so
+output position ``m`` carries input symbol ``m-1``. Position 0 carries symbol 7
+of the previous cycle.
+
+Data flow and pipeline
+----------------------
+
+A sample word presented with ``adc_valid`` in cycle ``t`` is registered at the
+edge that ends cycle ``t``. Each stage below holds the word of cycle ``t``
+during cycle ``t + stage``. The decoded bits of that word are on ``dec_data``
+during cycle ``t + 11``, so the latency from ``adc_data`` to ``dec_data`` is
+exactly 11 cycles for positions 1 to 7, and 12 cycles for input symbol 7, which
+leaves at position 0 of the following word.
+
+===== ======= ======================================================
+stage level   contents
+===== ======= ======================================================
+1     top     in_reg: samples and valid; ovl_north_data driven from it
+2     top     align_reg (own samples) and ovl_reg (overlap from the south)
+3     slice   boundary register of ``smp_data`` and ``smp_valid``
+4     slice   FFE products
+5     slice   FFE partial sums
+6     slice   FFE final sum, rounding and saturation (``y``)
+7     slice   rotator products
+8     slice   rotator sums, rounding and saturation (``z``)
+9     slice   slicer, decoder, error, per-symbol phase error
+10    slice   boundary register of ``dec_*``, ``perr_data`` and ``cap_data``
+11    top     ``dec_data`` and ``dec_valid`` output register
+===== ======= ======================================================
+
+The block below forwards its symbols 6 and 7 from its in_reg, so they arrive
+on ``ovl_south_data`` one cycle after this block's own samples. ovl_reg
+registers them at the same edge at which align_reg delays the block's own
+samples, and slice ``k`` then sees symbols ``2k-2`` to ``2k+1`` of one cycle on
+its 96-bit ``smp_data`` bus (symbol ``2k-2`` in the low 24 bits). Slice 0 takes
+symbols -2 and -1 from ovl_reg.
+
+The overlap carries no valid. The data bits of in_reg are clocked in every
+cycle from the always-on clock and have no reset, so a neighbour that is
+stopped, idle or in reset still forwards live samples. Only the valid bit is
+reset, and it is masked while RUN is clear. Because position 0 uses symbols of
+the previous cycle, the word of cycle ``t`` is qualified only if its own valid
+and the valid of cycle ``t - 1`` were both set:
+
+``v(t) = valid(t) and valid(t-1)``
+
+``v(t)`` is ``smp_valid`` at the slices. It is the output's ``dec_valid``, and
+the same qualifier enables the gradient accumulators, the phase error, the
+tap-update count and capture. The first word after a gap is never used.
+``dec_data`` is zero in every cycle in which ``dec_valid`` is low.
+
+In the stack, block 0 of a wavelength takes its overlap from block 6 of the
+previous cycle. That wrap needs one register at the chip level (see the
+integration notes). The testbench models a one-copy stack in the same way, by
+registering ``ovl_north_data`` once and driving it back on ``ovl_south_data``.
+
+Equalizer
+---------
+
+Each slice holds a 2x2 butterfly FFE with ``TAPS`` complex taps per filter and
+four filters (XX, XY, YX, YY). TAPS is set once, in ``rtl/walnut_config.vh``,
+and accepted values are 2 and 3 (3 is built; see Sizes). Tap ``j`` multiplies
+``x[n-j]``. For output position ``m`` and tap ``j`` the input symbol is
+``m - j``, which lies in the slice's window for every ``j`` up to 2.
+
+With ``X`` and ``Y`` the complex input samples (I real, Q imaginary, integers
+from -32 to 31) and ``h`` the active taps (10-bit signed integers, 256 is
+unity), the full-precision sums are::
+
+    SX = sum over j of ( hXX[j] * X[m-j] + hXY[j] * Y[m-j] )
+    SY = sum over j of ( hYX[j] * X[m-j] + hYY[j] * Y[m-j] )
+
+with complex products ``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``. The FFE
+output is rounded half up and saturated, per component::
+
+    y = sat10( (S + 64) >>> 7 )
+
+``>>>`` is an arithmetic shift (floor), and ``satN`` limits to the N-bit signed
+range. A unity tap thus doubles the input scale, and the target constellation
+sits at 32 per unit level.
+
+After reset, and for either TAPS value, the taps are ``hXX[1] = hYY[1] = 256``
+and every other tap is zero (the identity on ``x[n-1]``).
+
+Phase rotator
+-------------
+
+The rotator removes the carrier phase ``phi`` from both polarizations, with
+one cosine and sine pair per cycle shared by all eight symbols::
+
+    z.re = sat8( (y.re * C + y.im * S + 128) >>> 8 )
+    z.im = sat8( (y.im * C - y.re * S + 128) >>> 8 )
+
+``C`` and ``S`` are 9-bit signed entries of a 256-entry table indexed by the
+top 8 bits of the phase accumulator ``A``::
+
+    C[i] = round(255 * cos(2 * pi * i / 256))
+    S[i] = round(255 * sin(2 * pi * i / 256))
+
+``round`` is to nearest, half away from zero. The gain of 255/256 is absorbed
+by the adaptation.
+
+Slicer, decoder and error
+-------------------------
+
+Each component of ``z`` is sliced to three levels::
+
+    d = +32  if z >= 16
+    d = -32  if z < -16
+    d = 0    otherwise
+
+The decoded bit is 1 when ``d = 0`` and 0 otherwise. The error is ``e = sat6(z
+- d)`` per component.
+
+Bit order after a quarter-turn lock
+-----------------------------------
+
+The phase loop has four stable points, at multiples of 90 degrees. A lock at
+180 degrees only inverts signs, which the decoder ignores. A lock at 90 or 270
+degrees exchanges the I and Q tributaries of both polarizations, so the XI bit
+would leave in the XQ position and the reverse, and likewise for Y. The block
+cannot see which quarter it is in. The FEC decoder finds out from its frame
+alignment, and software then sets ``IQ_SWAP``, which exchanges bits ``4m`` and
+``4m+1``, and ``4m+2`` and ``4m+3``, in the output register. Each copy of the
+stack has its own ``IQ_SWAP``.
+
+Phase detector
+--------------
+
+A plain per-axis decision locks falsely at 45 degrees on the nine-point
+constellation. Each rotated symbol ``z`` of each polarization is therefore
+first put in a ring by a rotation-invariant magnitude, and its error is taken
+against the nearest point of its own ring. With ``a = |z.re|``, ``b =
+|z.im|``::
+
+    r = max(a, b) + (min(a, b) >> 1)
+    r < 16        centre: pe = 0
+    16 <= r < 40  edge:   pe = sgn(z.re) * z.im         if a >= b
+                          pe = -sgn(z.im) * z.re        otherwise
+    r >= 40       corner: pe = sgn(z.re) * z.im - sgn(z.im) * z.re
+
+``sgn(v)`` is +1 for ``v >= 0`` and -1 otherwise. The edge point at ``r = 32``
+and the corner at ``r = 48`` stay in their rings at any rotation, so only
+multiples of 90 degrees are stable. At a residual phase of 40 degrees an edge
+point gives ``pe = +20.6`` and a corner ``pe = +41``, both pulling back to 0.
+
+Each slice sums the ``pe`` of its four symbols (two positions, two
+polarizations) into ``perr_data`` (12-bit signed). The sum is zero when
+``v(t)`` is clear.
+
+Carrier-phase loop
+------------------
+
+The loop is 9 register stages from rotator to rotator. ``E[t]`` is the sum of
+the four slices' ``perr_data`` for the word of cycle ``t``. The proportional
+and integral filter and the phase accumulator are 24-bit registers and wrap
+modulo 2^24 (one turn is 2^24)::
+
+    I[t] = I[t-1] + (E[t] << KI)
+    P[t] = (E[t] << KP) + I[t]
+    A[t] = A[t-1] + P[t]
+
+``E`` is sign-extended before the shift. ``KP`` and ``KI`` are register fields
+(reset values 7 and 0). The rotator of the word of cycle ``m`` uses
+``A[m-9]``, that is index ``A[m-9][23:16]``. ``I``, ``P`` and ``A`` are zero
+after reset, and the loop runs in every cycle, with ``E = 0`` for an
+unqualified word.
+
+====== ===== ============================================
+stage  level register
+====== ===== ============================================
+7      slice rotator products of word ``m``
+8      slice rotator sums (``z``)
+9      slice per-symbol phase error
+10     slice ``perr_data`` boundary register (slice sum)
+11     top   four-way sum ``E``
+12     top   ``I`` and ``P``
+13     top   ``A``
+14     top   cosine and sine table
+15     slice ``rot_cos``, ``rot_sin`` boundary register
+====== ===== ============================================
+
+The stage-15 register of word ``t`` feeds the rotator products of word
+``t + 9``. The four-way sum sits in the east strip between slices 1 and 2, so
+the spine wiring and any mismatch between the slices' clock pins fall on the
+stage 10 to 11 path.
+
+Tap adaptation
+--------------
+
+All four slices equalize the same channel and share one tap set. The error is
+rotated back to the FFE's frame with the same table entry that rotated the
+word::
+
+    e'.re = sat6( (e.re * C - e.im * S + 128) >>> 8 )
+    e'.im = sat6( (e.im * C + e.re * S + 128) >>> 8 )
+
+and multiplied by the conjugate of each tap's input::
+
+    gXX[j] = e'X * conj(X[m-j])     gXY[j] = e'X * conj(Y[m-j])
+    gYX[j] = e'Y * conj(X[m-j])     gYY[j] = e'Y * conj(Y[m-j])
+
+Each slice adds the gradients of its two positions into one 24-bit accumulator
+per real tap component, for every qualified word. The gradient of the word of
+cycle ``t`` is added at the edge that ends cycle ``t + 13``.
+
+The tap-update engine in the top holds the master taps ``M`` (24-bit signed,
+unity is 2^22) and works in update periods:
+
+* It counts the qualified words added to the slices' accumulators since the
+  last snapshot. At an edge at which the engine is idle and the count (this
+  edge's word included) has reached ``max(TAP_PERIOD, 1)``, it requests a
+  snapshot and becomes busy. Call that edge ``E0``.
+* Every slice copies its accumulators (the word added at that edge included)
+  into snapshot registers and clears them at the edge ``Ts = E0 + 2``. The
+  count restarts at that edge, so words added from ``Ts + 1`` on belong to the
+  next period.
+* The engine reads the snapshots one tap index at a time, sums the four slices
+  (``G``, 26 bits), and updates each real component as
+  ``M = sat24(M - (G >>> MU))``. It broadcasts ``sat10((M + 2^13) >>> 14)`` to
+  the slices' shadow registers.
+* Every slice loads its active taps from the shadow registers at the edge
+  ``Ts + 16`` (the commit), and the engine is idle again from the cycle after
+  it. The FFE product register of the word of cycle ``t`` is written at the
+  edge that ends cycle ``t + 3``, so that word uses the new taps if
+  ``t + 3 >= Ts + 17``.
+
+So the FFE never mixes old and new taps within a word, the effective period is
+never shorter than the 19-cycle sweep, and a period of 0 behaves as 1. After
+reset ``M`` holds the identity (2^22 on XX and YY tap 1), the accumulators,
+snapshots and count are zero and the engine is idle. ``TAP_PERIOD`` resets to
+64 and ``MU`` to 2.
+
+In the reference model::
+
+    for each edge u (ending cycle u):
+        add gradient of word u-13 to acc if v(u-13); count += v(u-13)
+        if u == Ts: snap = acc; acc = 0; count = 0
+        if idle and count >= max(P, 1): Ts = u + 2; busy
+        if u == Ts + 16: active taps = broadcast taps; idle from u + 1
+    the FFE of word t uses the taps active after edge t + 2
+
+Capture
+-------
+
+Each slice's 256x64 SRAM can record 256 consecutive qualified words of that
+slice, either the equalized symbols or the raw samples (``CAP_MODE``). The
+word of position ``2k + s`` occupies bits ``32s + 31 : 32s`` as four bytes in
+tributary order (XI lowest). An equalized byte is the component of ``z``. A
+raw byte is the 6-bit input sample of input symbol ``2k + s``, sign-extended.
+The slice selects the word and drives it on ``cap_data``, and the top only
+writes it.
+
+Software arms a capture while RUN is set. The next 256 qualified words go to
+addresses 0 to 255 of every memory, skipping unqualified words. Clearing RUN,
+or a dsp reset, ends a capture early, and the status then says it is cut short
+and how many words were written. An arm while RUN is clear ends at once as cut
+short with no words. A memory read while a capture is armed or running is
+answered at once with SLVERR, so a missing input can never hang the bus.
+Software polls the capture status instead, and can clear RUN to end the
+capture. An arm that arrives while a memory read is in progress waits for that
+read.
+
+The memories are single-port. The SRAM wrapper registers the read word and
+holds it until the next read, because the macro's output is not held after
+the read cycle.
+
+The kit's behavioural model of ``fakeram_256x64`` ORs each write into the old
+word and leaves the output unknown in idle cycles. Every simulation of this
+project uses its own model of the macro (``tb/fakeram_256x64.v``), with the
+same ports, in which a write replaces the word and the output holds its last
+read value.
+
+Clocks
+------
+
+===========  ====================================  ========  ==========================================
+clock        source                                period    domain
+===========  ====================================  ========  ==========================================
+dsp_clk      PLL, port at the middle of the west   941 ps    datapath, SRAMs, loop, taps, capture
+cfg_clk      PLL divided by two, port beside it    1882 ps   AXI4-Lite and configuration registers
+scan_clk     test port (south)                     10 ns     every scan flop, shift mode only
+===========  ====================================  ========  ==========================================
+
+cfg_clk is divided outside the block and its rising edges are aligned with
+dsp_clk. No pair is asynchronous, and dsp_clk and cfg_clk are timed both ways
+as a 2:1 pair. A cfg value is seen by two dsp edges, so every transfer from
+cfg to dsp is a level or a toggle. A dsp event can fall between cfg edges, so
+every event from dsp to cfg is held for at least two dsp cycles. All
+crossings sit together in the north-east corner, where the cfg tree is built
+to the same latency as the dsp tree.
+
+dsp_clk passes a clock mux (scan_clk in shift mode), a root buffer, and then
+the regional clock gates. The regions are:
+
+========= ===============================================================
+region    contents
+========= ===============================================================
+slice0-3  one gate per slice, on its ``clk`` pin
+io        align_reg, ovl_reg, the ``dec_data`` output register
+loop      four-way sum, loop filter, phase accumulator, table, tap engine
+capture   SRAM wrappers and the capture write controller
+always-on in_reg, gate-enable registers, RUN sequencer, dsp side of every
+          cfg handshake, reset synchronizers
+========= ===============================================================
+
+The gates, their enable registers and the sequencer sit beside the root. The
+always-on branch is balanced to the leaves, because a register on the early
+root clock would break the 100 ps block-wide skew. An enable then launches
+about 500 ps after the port edge and is captured by its gate at the next edge,
+about 90 ps after the port, which leaves about 450 ps for a few um of wire.
+The trunk from the gates to the four slice clock pins (the middle of each
+slice's west edge) is a balanced tree on M6 and M7, since those pins must lie
+within 20 ps of each other. Insertion is budgeted at 300 ps from the port to a
+slice pin and 250 ps inside a slice, against the 595 ps limit.
+
+Port timing counts from the mean clock arrival at the block's registers, so
+the budgets of the ports assume that the neighbouring blocks' registers are
+clocked at the same insertion delay. The integration notes state that latency
+for each corner.
+
+RUN sequence and regional gates
+-------------------------------
+
+The RUN bit starts and stops the datapath. Setting it opens every regional
+gate at once, and two cycles later unmasks ``adc_valid`` at in_reg. Clearing
+it masks ``adc_valid`` at once, and the sequencer closes every regional gate
+32 cycles later, once the pipeline, the gradient pipeline and any tap sweep
+have drained. ``dec_valid`` is then low, so no stale word leaves while the
+gates are closed. A RUN that is set again during those 32 cycles cancels the
+close.
+
+While RUN is clear, a memory read opens the capture gate for the read and
+closes it 4 cycles after the read word is held. While the dsp reset is
+asserted every gate is forced open, so that every region sees the reset. In
+shift mode every gate is held open by its test enable.
+
+Resets
+------
+
+``dsp_rst_n`` and ``cfg_rst_n`` assert asynchronously at the pins. Each passes
+a two-flop synchronizer in its own domain and then two more plain flops, so
+both assertion and release are synchronous for every other register. The
+asynchronous assertion therefore never reaches logic that keeps running. ASAP7
+scan flops have no reset pin, so every other register uses the synchronized
+reset synchronously. The slices receive a registered copy of the dsp reset.
+
+============ ===================================================== =================
+reset        effect                                                minimum length
+============ ===================================================== =================
+dsp_rst_n    clears the datapath, loop, taps (to the identity),    8 dsp_clk cycles
+             tap engine, capture controller and every cfg
+             handshake; keeps the configuration registers
+cfg_rst_n    clears the configuration registers, the AXI port and  4 cfg_clk cycles
+             every cfg handshake; the datapath keeps running
+============ ===================================================== =================
+
+Every register of a handshake between the domains is cleared by either reset,
+and the dsp side of each handshake is always-on, so a reset of one side alone
+never loses or invents a transfer, even with the capture gate closed. No port
+accepts a transfer while the logic behind it is in reset. During a dsp reset
+the AXI port still serves the configuration registers, holds a new access to
+a dsp-side resource (a memory read or an arm) until the reset ends, completes
+one already accepted with SLVERR, and shows the reset in ``STATUS.DSP_RESET``.
+During a cfg reset the AXI port accepts nothing. The minimum lengths cover the
+four synchronizing stages, the slices' registered copy, the forced opening of
+the gates and one cycle of the other domain's clock.
+
+Modes
+-----
+
+========= ===================== ==================================================
+mode      test_mode, scan_en    clocks
+========= ===================== ==================================================
+func      0, 0                  dsp_clk and cfg_clk at their ports
+shift     1, 1                  scan_clk on every flop through both clock muxes,
+                                every gate held open
+========= ===================== ==================================================
+
+Each slice has four scan chains and the top four, so ``scan_in`` and
+``scan_out`` are 20 bits at the top (chains 0 to 3 in the top, chains
+``4k+4`` to ``4k+7`` in slice ``k``). No chain crosses a level, and no chain
+ends on a synchronizer's first stage. In the slice's constraints the clock on
+port ``clk`` is named dsp_clk in func and scan_clk in shift.
+
+Floorplan
+---------
+
+The outline is a rectangle about 1.5 times as tall as it is wide, because a
+wavelength's seven blocks stack north to south. The four slices form one
+column in symbol order, slice 0 at the south, with channels of at most 12 um
+between them. A slice takes ``smp_data`` on its west edge and has every other
+signal on its east edge.
+
+The west strip holds in_reg and align_reg, with the ``adc_data`` pins in
+symbol order from south to north, so each slice's bus is taken at its own
+height. ovl_reg sits at the south-west corner and the ``ovl_north_data``
+driver at the north-west corner, and both buses use the same x positions. The
+east strip holds the four SRAMs, each beside its own slice in orientation R0
+with its pins (all on the macro's west edge) facing the slice, and room there
+for hold buffers. The loop filter, the tap-update engine and the four-way sum
+sit in the east strip at mid-height, the ``dec_data`` registers at the east
+edge, and the AXI logic and crossings in the north-east corner.
+
+Slices route on M1 to M5, with M1 and M2 rails and M5 straps as their supply
+pins. The top routes signals up to M7, over the slices on M6 and M7. Its grid
+runs M6 and M7 straps over everything and M8 and M9 meshes, fed at VDD and
+VSS bumps at a 50 um pitch per rail, each modelled as source points across
+its pad. An M5 macro grid joins the SRAMs' M4 rails to the M6 straps. Each
+SRAM counts 4 mW. The 3% drop limit is split into 2.5% for the top and 0.5%
+for a slice.
+
+Sizes
+-----
+
+The plan assumed 29,000 cells per slice and 13,000 in the top, at about
+0.12 um2 per cell and 62% utilization. The first synthesis replaces these
+figures, and the records of the runs give them with the run that measured
+them. The outline follows from the slice: its area is the slice's cell area
+over 0.62, a slice is about 2.4 times as tall as it is wide, and the die adds
+the west strip, the east strip (an SRAM is 16.7 um wide and 42 um tall) and
+three channels.
