@@ -74,7 +74,7 @@ address name         type fields (reset value)
 0x0000  CTRL         RW   0 RUN (0), 1 IQ_SWAP (0), 2 CAP_MODE (0 equalized, 1 raw)
 0x0004  STATUS       RO   0 DSP_RESET, 1 RUNNING
 0x0008  LOOP         RW   3:0 KP (7), 11:8 KI (0)
-0x000C  TAP          RW   9:0 TAP_PERIOD (64), 20:16 MU (2)
+0x000C  TAP          RW   9:0 TAP_PERIOD (64), 20:16 MU (1)
 0x0010  CAP_CTRL     WO   0 ARM (write 1 to arm); reads as 0
 0x0014  CAP_STATUS   RO   0 BUSY, 1 DONE, 2 CUT, 24:16 COUNT
 0x2000  CAP_MEM      RO   capture memory of slice k at 0x2000 + 0x800k, word w at +8w,

@@ -251,7 +251,7 @@ per real tap component, for every qualified word. The gradient of the word of
 cycle ``t`` is added at the edge that ends cycle ``t + 13``.
 
 The tap-update engine in the top holds the master taps ``M`` (24-bit signed,
-unity is 2^22) and works in update periods:
+unity is 2^20) and works in update periods:
 
 * It counts the qualified words added to the slices' accumulators since the
   last snapshot. At an edge at which the engine is idle and the count (this
@@ -263,8 +263,9 @@ unity is 2^22) and works in update periods:
   next period.
 * The engine reads the snapshots one tap index at a time, sums the four slices
   (``G``, 26 bits), and updates each real component as
-  ``M = sat24(M - (G >>> MU))``. It broadcasts ``sat10((M + 2^13) >>> 14)`` to
-  the slices' shadow registers.
+  ``M = sat24(M - (G >>> MU))``. It broadcasts ``sat10((M + 2^11) >>> 12)``
+  to the slices' shadow registers, with the sum taken in 25 bits so that it
+  cannot wrap.
 * Every slice loads its active taps from the shadow registers at the edge
   ``Ts + 16`` (the commit), and the engine is idle again from the cycle after
   it. The FFE product register of the word of cycle ``t`` is written at the
@@ -273,9 +274,14 @@ unity is 2^22) and works in update periods:
 
 So the FFE never mixes old and new taps within a word, the effective period is
 never shorter than the 19-cycle sweep, and a period of 0 behaves as 1. After
-reset ``M`` holds the identity (2^22 on XX and YY tap 1), the accumulators,
+reset ``M`` holds the identity (2^20 on XX and YY tap 1), the accumulators,
 snapshots and count are zero and the engine is idle. ``TAP_PERIOD`` resets to
-64 and ``MU`` to 2.
+64 and ``MU`` to 1.
+
+The adaptation time constant is about 2^(8 + MU) words whatever the period,
+because a longer period sums more gradients into each step. At the reset
+value of ``MU`` that is about 512 words, against about 100 to 150 words for
+the carrier loop to pull in.
 
 In the reference model::
 

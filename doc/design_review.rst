@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked only from the requirements and the plan. They worked concrete
+cases through it by hand and reported only faults they could show. A second
+round of cases, also found by reading, followed later. The table keeps each
+fault with its failing case, its severity, the fix that is now in the
+specification, and the testbench run (``+test=NAME``) or flow run that covers
+it. No requirement was eased by any fix.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The kit's fakeram_256x64 model ORs each write into the old word and
+       drives its output unknown in idle cycles. A second capture reads back
+       the OR of both, and a word read at one dsp edge is unknown before the
+       cfg side samples it.
+     - serious
+     - The SRAM wrapper registers the read word and holds it. Every
+       simulation uses the project's write-replace model of the macro.
+     - ``capture`` (two captures with different data read back)
+   * - R2
+     - A per-axis decision-directed phase detector locks at 45 degrees from
+       any start phase between 30 and 60 degrees, with a bit error ratio of
+       0.375.
+     - serious
+     - Ring-classified phase detector (Phase detector section), so only
+       multiples of 90 degrees are stable.
+     - ``phase`` (start phase stepped from 0 to 90 degrees)
+   * - R3
+     - A neighbour that is stopped or in reset freezes the overlap, and this
+       block decodes and adapts on stale symbols -2 and -1 with dec_valid
+       high.
+     - serious
+     - in_reg data bits are always clocked with no reset, and a word is
+       qualified only when its own and the previous word's valid were set.
+     - ``gaps`` (valid gaps, overlap frozen and restarted)
+   * - R4
+     - A reset of one domain alone clears one side of a cfg-dsp handshake, so
+       an AXI read completes with OKAY and stale data, or a transfer that
+       nobody issued is performed.
+     - serious
+     - Every handshake register is cleared by either reset. During a dsp
+       reset the AXI port serves the registers, holds new dsp-side accesses
+       and ends an accepted one with SLVERR.
+     - ``reset_dsp``, ``reset_cfg``, ``resets``
+   * - R5
+     - With RUN clear the capture gate is closed and a memory read never
+       completes. During a capture a read collides with the writes on the
+       single-port SRAM.
+     - serious
+     - The request logic is always on and a read opens the capture gate
+       while RUN is clear. A read during a capture is answered with SLVERR
+       (see case 4 below), and an arm waits for a read.
+     - ``capture``, ``workload`` (reads with RUN clear)
+   * - R6
+     - Gate-enable registers on the early root clock see 360 to 460 ps of
+       skew to the leaves, against the 100 ps block-wide limit.
+     - serious
+     - Enable registers and the sequencer are on an always-on branch balanced
+       to the leaves.
+     - clock tree run and the skew script (first full pass)
+   * - R7
+     - Stacked copies that abut leave the north-edge AXI pins and the
+       south-edge scan pins of six copies unreachable.
+     - serious
+     - Copies do not abut. A chip-level channel carries the AXI bus and the
+       scan controls, and the overlap wires cross it straight.
+     - floorplan check in CI, integration notes
+   * - R8
+     - A tap period of 0 or 2 lets a new snapshot overwrite the one being
+       swept, so a commit mixes two windows or never happens.
+     - moderate
+     - A snapshot is taken only when the engine is idle, and the period
+       resets to 64.
+     - ``period`` (periods 0, 1 and 18)
+   * - R9
+     - A capture stores invalid words, or resumes after a stop and reports
+       done with two segments in memory.
+     - moderate
+     - Only qualified words are written. A capture ended by RUN or a reset
+       reports CUT with its word count.
+     - ``capture``
+   * - R10
+     - The planned split of 2% top and 1% slice does not match where the
+       drop falls. A bump cell with an SRAM carries about 1.45 times the
+       current.
+     - moderate
+     - 2.5% for the top and 0.5% for a slice, bumps modelled as points
+       across the pad, and an M5 macro grid over the SRAMs.
+     - sign-off ir at both levels and the project's sum per rail
+   * - R11
+     - With TAPS = 2 an identity on tap 0 shifts the bit alignment by one
+       symbol between the two accepted builds.
+     - minor
+     - The identity is on the ``x[n-1]`` tap for both values.
+     - model and testbench, built for the chosen TAPS
+   * - R12
+     - The floorplan figures (8 + 117 + 27 um by four 48 um slices and three
+       12 um channels) do not add up to the stated outline.
+     - minor
+     - The outline is derived from the first synthesis (Sizes section).
+     - floorplan check in CI
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A lock at 90 or 270 degrees exchanges the I and Q bits of both
+       polarizations, independently in each copy of the stack, while the
+       reference model locks the same way and agrees.
+     - serious
+     - ``CTRL.IQ_SWAP`` exchanges the I and Q bits in the output register,
+       set by software from the FEC's frame alignment. The start-phase run
+       compares the bits with the transmitted bits, not only with the model.
+     - ``phase``
+   * - 2
+     - An asynchronously asserted synchronizer output reaches registers that
+       keep running, so some registers of a live handshake see the reset a
+       cycle before others and an AXI read is never answered.
+     - serious
+     - Two more plain flops follow each synchronizer, so assertion is
+       synchronous too. The minimum reset lengths include them.
+     - ``reset_dsp``, ``reset_cfg``, ``resets``
+   * - 3
+     - With RUN clear, the dsp side of the memory-read handshake sits behind
+       the closed capture gate, so a cfg reset alone cannot clear it and the
+       next read returns the old word with OKAY.
+     - serious
+     - The dsp side of every handshake is in the always-on region.
+     - ``reset_cfg`` (cfg reset with RUN clear, then a new read)
+   * - 4
+     - With no valid samples an armed capture never ends, and a memory read
+       that waits for it hangs the bus.
+     - serious
+     - A memory read while a capture is busy is answered at once with
+       SLVERR. An arm with RUN clear ends at once as CUT, and clearing RUN
+       ends a capture.
+     - ``capture``
+   * - 5
+     - Port delays taken from the port clock cannot be met with 550 ps of
+       insertion. The budgets only work if the neighbours' registers are
+       clocked at the same latency, which the plan never stated.
+     - moderate
+     - Port budgets count from the mean clock arrival at the registers, and
+       the integration notes state that latency per corner as a requirement
+       on the neighbours.
+     - sign-off timing (port budgets), integration notes
