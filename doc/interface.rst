@@ -120,7 +120,8 @@ arm while a memory read is in progress        waits for the read (one transactio
 arm while a capture is busy                   OKAY, ignored; the running capture goes on
 arm while RUN is clear                        OKAY; the capture ends at once with ``CUT``, ``COUNT`` 0
 RUN cleared during a capture                  the capture ends with ``CUT`` and its ``COUNT``
-dsp reset during a capture                    the capture ends with ``CUT`` and its ``COUNT``
+dsp reset alone during a capture              the capture ends with ``CUT`` and its ``COUNT``
+both resets together                          ``CAP_STATUS`` clears
 new memory read or arm during a dsp reset     not accepted until the dsp reset has ended
 memory read or arm accepted before a dsp      completed with SLVERR (and ``axi_rdata`` 0)
 reset that asserts before it is answered

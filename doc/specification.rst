@@ -404,7 +404,9 @@ dsp_rst_n    clears the datapath, loop, taps (to the identity),    8 dsp_clk cyc
              tap engine, capture controller and every cfg
              handshake; keeps the configuration registers
 cfg_rst_n    clears the configuration registers, the AXI port and  4 cfg_clk cycles
-             every cfg handshake; the datapath keeps running
+             every cfg handshake; RUN clears with the
+             configuration, so the datapath drains and stops as
+             after a RUN clear, but it is not reset
 ============ ===================================================== =================
 
 Every register of a handshake between the domains is cleared by either reset,
