@@ -42,11 +42,13 @@ reg  [WIDTH-1:0] master;
 wire [10:0]      count_next;
 wire [10:0]      period;
 wire             start;
-wire             update;
+reg              update;
+reg  [1:0]       update_select;
+wire             update_next;
 wire             load;
 wire [4:0]       update_index;
 wire [4:0]       load_index;
-wire [191:0]     master_update;
+reg  [191:0]     master_update;
 wire [191:0]     master_next;
 wire [79:0]      rounded;
 
@@ -101,9 +103,25 @@ always @(posedge clk) begin
 end
 
 // Master taps of the index being updated
-assign update = (step >= UPDATE_STEP) && (step < UPDATE_STEP + TAPS);
-assign update_index = step - UPDATE_STEP;
-assign master_update = master[192*update_index +: 192];
+// The row and its write enable are picked one step ahead, so the update
+// path is only the subtraction and the saturation.
+assign update_index = step + 5'd1 - UPDATE_STEP;
+
+assign update_next = (step + 5'd1 >= UPDATE_STEP) && (step + 5'd1 < UPDATE_STEP + TAPS);
+
+always @(posedge clk) begin
+    if (reset)
+        update <= 1'b0;
+    else
+        update <= update_next;
+end
+
+always @(posedge clk) begin
+    if (update_next) begin
+        update_select <= update_index[1:0];
+        master_update <= master[192*update_index[1:0] +: 192];
+    end
+end
 
 // Per real component
 // The four-slice sum and the step size take one stage each, so the index
@@ -143,7 +161,7 @@ always @(posedge clk) begin
         master[192+144+20] <= 1'b1;
     end
     else if (update) begin
-        master[192*update_index +: 192] <= master_next;
+        master[192*update_select +: 192] <= master_next;
     end
 end
 
