@@ -65,8 +65,9 @@ axi_rready      in    1
 Registers
 ---------
 
-Registers are on cfg_clk and are cleared by cfg_rst_n alone. Addresses are
-byte addresses of 32-bit words.
+Registers are on cfg_clk and are cleared by cfg_rst_n alone, except
+``CAP_STATUS``, which only both resets together clear. Addresses are byte
+addresses of 32-bit words.
 
 ======= ============ ==== ================================================================
 address name         type fields (reset value)
@@ -121,6 +122,7 @@ arm while a capture is busy                   OKAY, ignored; the running capture
 arm while RUN is clear                        OKAY; the capture ends at once with ``CUT``, ``COUNT`` 0
 RUN cleared during a capture                  the capture ends with ``CUT`` and its ``COUNT``
 dsp reset alone during a capture              the capture ends with ``CUT`` and its ``COUNT``
+dsp reset alone with no capture busy          ``CAP_STATUS`` keeps the last capture's status
 both resets together                          ``CAP_STATUS`` clears
 new memory read or arm during a dsp reset     not accepted until the dsp reset has ended
 memory read or arm accepted before a dsp      completed with SLVERR (and ``axi_rdata`` 0)

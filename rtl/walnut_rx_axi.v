@@ -14,11 +14,11 @@ module walnut_rx_axi (
     // verilator lint_off UNUSEDSIGNAL
     input  wire [13:0]  axi_awaddr,
     input  wire         axi_awvalid,
-    output reg          axi_awready,
+    output wire          axi_awready,
     input  wire [31:0]  axi_wdata,
     // verilator lint_on UNUSEDSIGNAL
     input  wire         axi_wvalid,
-    output reg          axi_wready,
+    output wire          axi_wready,
     output reg  [1:0]   axi_bresp,
     output reg          axi_bvalid,
     input  wire         axi_bready,
@@ -26,7 +26,7 @@ module walnut_rx_axi (
     input  wire [13:0]  axi_araddr,
     // verilator lint_on UNUSEDSIGNAL
     input  wire         axi_arvalid,
-    output reg          axi_arready,
+    output wire          axi_arready,
     output reg  [31:0]  axi_rdata,
     output reg  [1:0]   axi_rresp,
     output reg          axi_rvalid,
@@ -53,6 +53,17 @@ module walnut_rx_axi (
     output wire         access_request,
     input  wire         access_complete
 );
+
+// Ready outputs
+// The synchronized reset masks them at once, because the registers behind
+// them only clear at the next edge and a handshake there would be lost.
+reg axi_awready_q;
+reg axi_wready_q;
+reg axi_arready_q;
+
+assign axi_awready = axi_awready_q & ~reset;
+assign axi_wready = axi_wready_q & ~reset;
+assign axi_arready = axi_arready_q & ~reset;
 
 localparam IDLE = 3'd0;
 localparam WRITE_ACCEPT = 3'd1;
@@ -113,11 +124,11 @@ assign memory_half = access_high ? memory_word[63:32] : memory_word[31:0];
 always @(posedge clk) begin
     if (reset) begin
         state <= IDLE;
-        axi_awready <= 1'b0;
-        axi_wready <= 1'b0;
+        axi_awready_q <= 1'b0;
+        axi_wready_q <= 1'b0;
         axi_bvalid <= 1'b0;
         axi_bresp <= OKAY;
-        axi_arready <= 1'b0;
+        axi_arready_q <= 1'b0;
         axi_rvalid <= 1'b0;
         axi_rresp <= OKAY;
         axi_rdata <= 32'd0;
@@ -132,19 +143,19 @@ always @(posedge clk) begin
                 if (axi_awvalid && axi_wvalid) begin
                     if (!write_held) begin
                         state <= WRITE_ACCEPT;
-                        axi_awready <= 1'b1;
-                        axi_wready <= 1'b1;
+                        axi_awready_q <= 1'b1;
+                        axi_wready_q <= 1'b1;
                     end
                 end
                 else if (axi_arvalid && !read_held) begin
                     state <= READ_ACCEPT;
-                    axi_arready <= 1'b1;
+                    axi_arready_q <= 1'b1;
                 end
             end
 
             WRITE_ACCEPT: begin
-                axi_awready <= 1'b0;
-                axi_wready <= 1'b0;
+                axi_awready_q <= 1'b0;
+                axi_wready_q <= 1'b0;
                 if (write_arm) begin
                     state <= ACCESS;
                     access_read <= 1'b0;
@@ -157,7 +168,7 @@ always @(posedge clk) begin
             end
 
             READ_ACCEPT: begin
-                axi_arready <= 1'b0;
+                axi_arready_q <= 1'b0;
                 if (read_memory && !capture_busy) begin
                     state <= ACCESS;
                     access_read <= 1'b1;

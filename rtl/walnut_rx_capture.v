@@ -37,21 +37,22 @@ always @(posedge clk) begin
 end
 
 // Capture status
-// A dsp reset clears the status unless it ends a running capture, which
-// then keeps its count and reads as cut. When both resets overlap (as at
-// power-up) the status is cleared, because nothing else defines it then.
+// A dsp reset alone keeps the status of the last capture, and a capture
+// that it cuts short keeps its count and reads as cut. Only both resets
+// together (as at power-up) clear the status, because nothing else defines
+// it then.
 assign cut_by_reset = busy | keep_status;
 
 always @(posedge clk) begin
     if (reset) begin
         busy <= 1'b0;
         keep_status <= cut_by_reset & ~cfg_reset;
-        if (!cut_by_reset || cfg_reset) begin
+        if (cfg_reset) begin
             done <= 1'b0;
             cut <= 1'b0;
             count <= 9'd0;
         end
-        else begin
+        else if (cut_by_reset) begin
             done <= 1'b0;
             cut <= 1'b1;
         end
@@ -79,7 +80,7 @@ always @(posedge clk) begin
 end
 
 // Memory port
-assign write = busy & run & word_valid;
+assign write = busy & run & word_valid & ~reset;
 assign address = read_strobe ? read_word : count[7:0];
 assign read_select[0] = read_strobe & (read_slice == 2'd0);
 assign read_select[1] = read_strobe & (read_slice == 2'd1);

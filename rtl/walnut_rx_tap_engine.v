@@ -46,7 +46,9 @@ reg              update;
 reg  [1:0]       update_select;
 wire             update_next;
 wire             load;
+// verilator lint_off UNUSEDSIGNAL
 wire [4:0]       update_index;
+// verilator lint_on UNUSEDSIGNAL
 wire [4:0]       load_index;
 reg  [191:0]     master_update;
 wire [191:0]     master_next;
