@@ -1,0 +1,36 @@
+# walnut_slice, scan shift mode (ps, fF)
+
+# scan_clk, passed by the top's clock mux and brought in on clk
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Propagated once the flow reads this file again after clock tree synthesis
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Mode pins
+# Shift mode holds test_mode and scan_en high, so every scan flop takes its SI input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input && name != clk" *]
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival scan_clk]
+
+# Every port against scan_clk, as at the top
+set shift_inputs [get_ports -filter "direction == input && name != clk && name != test_mode && name != scan_en" *]
+set_input_delay {*}$scan_outside -max 4000 $shift_inputs
+set_input_delay {*}$scan_outside -min 0 $shift_inputs
+set_output_delay {*}$scan_outside -max 4000 [all_outputs]
+set_output_delay {*}$scan_outside -min 0 [all_outputs]

@@ -1,0 +1,54 @@
+# walnut_slice, one of the four hardened partitions
+include = "signoff/walnut_slice.limits.toml"
+design = "designs/walnut_slice.json"
+
+[files]
+synth = "build/walnut_slice/synth.v"
+odb = "build/walnut_slice/final.odb"
+gds = "build/walnut_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/walnut_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/walnut_slice.shift.sdc"]
+
+# Port budgets, derived in the functional constraints from the top's paths
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["smp_*", "rst_n", "cap_raw", "rot_*", "tap_*", "grad_snap", "grad_index"]
+modes = ["func"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = ["dec_*", "cap_data", "perr_data", "grad_data"]
+modes = ["func"]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan is inserted in the layout, so the functional netlist is compared with its enables held low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after floorplan"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
