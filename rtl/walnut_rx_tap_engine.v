@@ -35,10 +35,17 @@ localparam LOAD_STEP = 7;
 localparam COMMIT_STEP = 16;
 localparam LAST_STEP = 18;
 
+// Identity on tap index 1, XX and YY real parts at unity (2^20)
+localparam [191:0] IDENTITY = (192'd1 << 20) | (192'd1 << 164);
+
 reg  [2:0]       word_valid_delay;
 reg  [10:0]      count;
 reg  [4:0]       step;
-reg  [WIDTH-1:0] master;
+wire [WIDTH-1:0] master;
+// Rounding drops the low bits of each component
+// verilator lint_off UNUSEDSIGNAL
+wire [191:0]     load_row;
+// verilator lint_on UNUSEDSIGNAL
 wire [10:0]      count_next;
 wire [10:0]      period;
 wire             start;
@@ -49,7 +56,9 @@ wire             load;
 // verilator lint_off UNUSEDSIGNAL
 wire [4:0]       update_index;
 // verilator lint_on UNUSEDSIGNAL
+// verilator lint_off UNUSEDSIGNAL
 wire [4:0]       load_index;
+// verilator lint_on UNUSEDSIGNAL
 reg  [191:0]     master_update;
 wire [191:0]     master_next;
 wire [79:0]      rounded;
@@ -121,7 +130,11 @@ end
 always @(posedge clk) begin
     if (update_next) begin
         update_select <= update_index[1:0];
-        master_update <= master[192*update_index[1:0] +: 192];
+        case (update_index[1:0])
+            2'd0:    master_update <= master[191:0];
+            2'd1:    master_update <= master[383:192];
+            default: master_update <= master[WIDTH-1 -: 192];
+        endcase
     end
 end
 
@@ -149,27 +162,38 @@ generate
         assign master_next[24*part +: 24] = (difference[26:23] == 4'b0000 || difference[26:23] == 4'b1111) ? difference[23:0]
                                           : difference[26] ? 24'h800000 : 24'h7fffff;
         // (M + 2^11) >>> 12 is the top bits plus the first dropped bit
-        assign rounded_wide = {master[192*load_index+24*part+23], master[192*load_index+24*part+12 +: 12]}
-                            + {12'd0, master[192*load_index+24*part+11]};
+        assign rounded_wide = {load_row[24*part+23], load_row[24*part+12 +: 12]}
+                            + {12'd0, load_row[24*part+11]};
         assign rounded[10*part +: 10] = (rounded_wide[12:9] == 4'b0000 || rounded_wide[12:9] == 4'b1111) ? rounded_wide[9:0]
                                       : rounded_wide[12] ? 10'h200 : 10'h1ff;
     end
 endgenerate
 
-always @(posedge clk) begin
-    if (reset) begin
-        master <= {WIDTH{1'b0}};
-        master[192+20] <= 1'b1;
-        master[192+144+20] <= 1'b1;
+// Master taps, one row of eight components per index
+// Rows are kept apart and picked by plain muxes, because the Yosys slang
+// front end mapped computed part-selects of one wide vector wrongly here.
+genvar index;
+generate
+    for (index = 0; index < TAPS; index = index + 1) begin : g_row
+        reg [191:0] row;
+
+        always @(posedge clk) begin
+            if (reset)
+                row <= (index == 1) ? IDENTITY : 192'd0;
+            else if (update && update_select == index)
+                row <= master_next;
+        end
+
+        assign master[192*index +: 192] = row;
     end
-    else if (update) begin
-        master[192*update_select +: 192] <= master_next;
-    end
-end
+endgenerate
 
 // Broadcast to the shadow taps
 assign load = (step >= LOAD_STEP) && (step < LOAD_STEP + TAPS);
 assign load_index = step - LOAD_STEP;
+assign load_row = (load_index[1:0] == 2'd0) ? master[191:0]
+                : (load_index[1:0] == 2'd1) ? master[383:192]
+                : master[WIDTH-1 -: 192];
 
 always @(posedge clk) begin
     if (reset) begin
