@@ -104,8 +104,9 @@ Equalizer
 ---------
 
 Each slice holds a 2x2 butterfly FFE with ``TAPS`` complex taps per filter and
-four filters (XX, XY, YX, YY). TAPS is set once, in ``rtl/walnut_config.vh``,
-and accepted values are 2 and 3 (3 is built; see Sizes). Tap ``j`` multiplies
+four filters (XX, XY, YX, YY). TAPS is set once, in the build configuration
+header, and accepted values are 2 and 3. The block is built with 2 (see
+Sizes). Tap ``j`` multiplies
 ``x[n-j]``. For output position ``m`` and tap ``j`` the input symbol is
 ``m - j``, which lies in the slice's window for every ``j`` up to 2.
 
@@ -468,9 +469,28 @@ Sizes
 -----
 
 The plan assumed 29,000 cells per slice and 13,000 in the top, at about
-0.12 um2 per cell and 62% utilization. The first synthesis replaces these
-figures, and the records of the runs give them with the run that measured
-them. The outline follows from the slice: its area is the slice's cell area
-over 0.62, a slice is about 2.4 times as tall as it is wide, and the die adds
-the west strip, the east strip (an SRAM is 16.7 um wide and 42 um tall) and
-three channels.
+0.12 um2 per cell and 62% utilization. The first syntheses gave these counts
+(ASAP7, slow corner, before placement):
+
+============================ ===== =========== ========= ===================================
+multipliers                  TAPS  slice cells top cells count
+============================ ===== =========== ========= ===================================
+plain                        3     69,815                flow synthesis (run r01)
+Booth-coded                  3     59,931                quick count, RVT only, no delay target
+Booth-coded                  2     44,302                quick count, RVT only, no delay target
+Booth-coded                  2     45,374      14,297    flow synthesis (runs r02 and r03)
+============================ ===== =========== ========= ===================================
+
+The datapath of a slice is mostly the 24 complex products of the FFE and the
+24 of the gradients at TAPS = 3, and a third of each goes with the third tap.
+TAPS = 2 comes nearest the planned 29,000 cells, so the block is built with
+two taps. The reference model shows the same lock times and error-free
+decoding with two taps on the stimulus channel, because its dispersion is
+small and the polarization rotation needs only the main taps.
+
+The outline follows from the slice. Its core is its cell area over 0.62, and
+it is about 2.4 times as wide as it is tall, so that four slices stacked with
+three channels, the west strip and the east strip (an SRAM is 16.7 um wide and
+42 um tall) give a die about 1.5 times as tall as it is wide. With the counts
+above the slice is 160.3 by 69.1 um and the die 211.1 by 316.7 um. The records
+of the runs give the figures of each run.
