@@ -1,0 +1,109 @@
+# Walnut-RX implementation flow
+
+OPENROAD := openroad -no_init -no_splash -exit -threads 8
+YOSYS := yosys -q
+TIMED = /usr/bin/time -f "%e s, %M kB" -o
+KLAYOUT := klayout -zz
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+SLICE := build/walnut_slice
+TOP := build/walnut_rx
+SLICE_RTL := $(wildcard rtl/walnut_slice*.v) rtl/walnut_config.vh
+TOP_RTL := $(wildcard rtl/walnut_rx*.v) rtl/walnut_clock_gate.v rtl/walnut_clock_mux.v \
+	rtl/walnut_reset_sync.v rtl/walnut_sram.v rtl/walnut_config.vh
+SETUP := flow/setup.tcl flow/kit.tcl
+
+.PHONY: synth-slice floorplan-slice pdn-slice global-place-slice place-slice abstract-slice \
+	synth-top floorplan-top pdn-top global-place-top place-top \
+	check-slice check-top ci-flow clean
+
+synth-slice: $(SLICE)/synth.v
+floorplan-slice: $(SLICE)/floorplan.odb
+pdn-slice: $(SLICE)/pdn.odb
+global-place-slice: $(SLICE)/global_place.odb
+place-slice: $(SLICE)/placed.odb $(SLICE)/images/placed.png
+abstract-slice: $(SLICE)/abstract.done
+
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/floorplan.odb
+pdn-top: $(TOP)/pdn.odb
+global-place-top: $(TOP)/global_place.odb
+place-top: $(TOP)/placed.odb $(TOP)/images/placed.png
+
+# Kit Liberty, unpacked because ABC reads plain text only
+build/kit/unpacked:
+	mkdir -p build/kit
+	for lib in $(filter-out %FAKE.lib,$(wildcard $(KIT_NLDM)/asap7sc7p5t_*VT_*_nldm_*.lib*)); do \
+		name=$$(basename $$lib .gz); \
+		case $$lib in *.gz) gzip -dc $$lib > build/kit/$$name ;; *) cp $$lib build/kit/$$name ;; esac; \
+	done
+	touch $@
+
+# Synthesis
+$(SLICE)/synth.v: $(SLICE_RTL) flow/synth.tcl flow/kit.tcl flow/walnut_slice.tcl build/kit/unpacked
+	mkdir -p $(@D)/logs
+	DESIGN=walnut_slice $(TIMED) $(@D)/logs/synth.time $(YOSYS) -c flow/synth.tcl -l $(@D)/logs/synth.log
+
+$(TOP)/synth.v: $(TOP_RTL) flow/synth.tcl flow/kit.tcl flow/walnut_rx.tcl build/kit/unpacked \
+		$(SLICE)/abstract.done
+	mkdir -p $(@D)/logs
+	DESIGN=walnut_rx $(TIMED) $(@D)/logs/synth.time $(YOSYS) -c flow/synth.tcl -l $(@D)/logs/synth.log
+
+# Floorplan, power grid and placement
+build/%/floorplan.odb: build/%/synth.v flow/floorplan.tcl flow/floorplan_block.tcl flow/floorplan_top.tcl \
+		flow/pins.tcl flow/pins_block.tcl flow/pins_top.tcl flow/scan_replace.tcl flow/%.tcl $(SETUP)
+	DESIGN=$* $(TIMED) $(@D)/logs/floorplan.time $(OPENROAD) -log $(@D)/logs/floorplan.log flow/floorplan.tcl
+
+build/%/pdn.odb: build/%/floorplan.odb flow/pdn.tcl flow/%.tcl $(SETUP)
+	DESIGN=$* $(TIMED) $(@D)/logs/pdn.time $(OPENROAD) -log $(@D)/logs/pdn.log flow/pdn.tcl
+
+build/%/global_place.odb: build/%/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/scan_replace.tcl \
+		flow/pins.tcl flow/pins_block.tcl flow/pins_top.tcl constraints/%.func.sdc flow/%.tcl $(SETUP)
+	DESIGN=$* $(TIMED) $(@D)/logs/global_place.time $(OPENROAD) -log $(@D)/logs/global_place.log flow/global_place.tcl
+
+build/%/placed.odb: build/%/global_place.odb flow/place.tcl flow/report.tcl constraints/%.func.sdc \
+		flow/%.tcl $(SETUP)
+	DESIGN=$* $(TIMED) $(@D)/logs/place.time $(OPENROAD) -log $(@D)/logs/place.log flow/place.tcl
+
+$(TOP)/floorplan.odb: $(SLICE)/abstract.done
+
+# Layout picture
+# KLayout takes relative LEF paths from the DEF's folder, so ours are absolute.
+MACRO_LEFS_walnut_rx := $(KIT_LEF)/fakeram_256x64.lef $(CURDIR)/$(SLICE)/walnut_slice.lef
+WIDTH_walnut_slice := 1600
+HEIGHT_walnut_slice := 720
+WIDTH_walnut_rx := 1000
+HEIGHT_walnut_rx := 1450
+build/%/images/placed.png: build/%/placed.odb flow/layout_image.py
+	mkdir -p $(@D)
+	$(KLAYOUT) -r flow/layout_image.py -rd layout=build/$*/placed.def \
+		-rd "lefs=$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(MACRO_LEFS_$*)" \
+		-rd image=$@ -rd width=$(WIDTH_$*) -rd height=$(HEIGHT_$*)
+
+# Abstract views of the slice, one corner a session
+$(SLICE)/abstract.done: $(SLICE)/placed.odb flow/abstract.tcl constraints/walnut_slice.func.sdc flow/walnut_slice.tcl
+	for corner in SS TT FF; do \
+		DESIGN=walnut_slice CORNER=$$corner $(OPENROAD) -log $(@D)/logs/abstract_$$corner.log flow/abstract.tcl || exit 1; \
+	done
+	touch $@
+
+# Checks of a placed level
+check-slice: $(SLICE)/global_place.odb
+	DESIGN=walnut_slice MODE=func $(OPENROAD) -log $(SLICE)/logs/check_design_func.log flow/check_design.tcl
+	DESIGN=walnut_slice MODE=shift $(OPENROAD) -log $(SLICE)/logs/check_design_shift.log flow/check_design.tcl
+	DESIGN=walnut_slice $(OPENROAD) -log $(SLICE)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, so the top's gated registers are unclocked in shift mode and only its
+# functional constraints are checked here.
+check-top: $(TOP)/placed.odb
+	DESIGN=walnut_rx STAGE=placed MODE=func $(OPENROAD) -log $(TOP)/logs/check_design_func.log flow/check_design.tcl
+	DESIGN=walnut_rx STAGE=placed $(OPENROAD) -log $(TOP)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+ci-flow: check-slice
+
+clean:
+	rm -rf $(SLICE) $(TOP) build/kit build/flow

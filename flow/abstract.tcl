@@ -1,0 +1,52 @@
+# Abstract views of a placed block: LEF, and Liberty at one corner
+
+source flow/kit.tcl
+set design $::env(DESIGN)
+set corner $::env(CORNER)
+source flow/$design.tcl
+set out_dir build/$design
+set_thread_count $threads
+
+# One corner a session, since with several loaded every view gets the slow
+# clock-to-output.
+source $kit_dir/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+    foreach lib [cell_libs $vt $corner] {
+        read_liberty $lib
+    }
+}
+foreach macro $macros {
+    read_liberty [macro_lib $macro $corner]
+}
+read_db $out_dir/placed.odb
+source $kit_dir/setRC.tcl
+
+# The model must not count the clock port's driving cell into every arc, so
+# it is timed from a copy of the constraints without set_driving_cell.
+set source [open $sdc_func]
+set kept [open $out_dir/abstract_$corner.sdc w]
+set command ""
+foreach line [split [read $source] "\n"] {
+    append command $line "\n"
+    if {![info complete $command]} {
+        continue
+    }
+    if {![regexp {^\s*set_driving_cell\M} $command]} {
+        puts -nonewline $kept $command
+    }
+    set command ""
+}
+close $source
+close $kept
+read_sdc $out_dir/abstract_$corner.sdc
+
+# The placed block has no clock tree yet. Its clock net gets no wire, so the
+# model's clock tree path is that of the ideal clock which the top assumes.
+set_wire_rc -clock -resistance 0 -capacitance 0
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+}

@@ -1,0 +1,50 @@
+# Power grid
+
+source flow/setup.tcl
+load_stage floorplan
+
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Cell rails
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pins
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_connect -grid core -layers {M1 M2}
+
+if {$level eq "block"} {
+    # Supply pins: M5 straps over the whole block
+    add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+        -pitch $strap_pitch -offset $strap_offset
+    add_pdn_connect -grid core -layers {M2 M5}
+} else {
+    # Straps and meshes over everything
+    foreach {layer width spacing pitch offset} $straps {
+        add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+            -pitch $pitch -offset $offset
+    }
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch(M6-M7)
+    add_pdn_connect -grid core -layers {M7 M8}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch(M8-M9)
+
+    # SRAMs: an M5 grid from their M4 rails up to the M6 straps
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
+        -halo [concat $macro_halo $macro_halo]
+    add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -spacing $sram_strap_spacing \
+        -pitch $sram_strap_pitch -offset $sram_strap_offset
+    add_pdn_connect -grid sram -layers {M4 M5}
+    add_pdn_connect -grid sram -layers {M5 M6}
+
+    # Slices: their M5 supply pins join the M6 straps
+    define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_master \
+        -halo [concat $macro_halo $macro_halo]
+    add_pdn_connect -grid slice -layers {M5 M6}
+}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage pdn

@@ -1,0 +1,94 @@
+# walnut_rx settings, by stage
+
+set top_module walnut_rx
+set level top
+set threads 8
+
+# Sources
+set rtl_files [lsort [concat [glob rtl/walnut_rx.v rtl/walnut_rx_*.v] \
+    rtl/walnut_clock_gate.v rtl/walnut_clock_mux.v rtl/walnut_reset_sync.v rtl/walnut_sram.v]]
+set rtl_include rtl
+set sdc_func constraints/walnut_rx.func.sdc
+set sdc_shift constraints/walnut_rx.shift.sdc
+set slice_master walnut_slice
+set sram_master fakeram_256x64
+set macros [list $sram_master $slice_master]
+
+# Synthesis
+set synth_vts {LVT RVT SLVT}
+set flop_vt LVT
+set abc_delay_ps 760
+set slvt_share_max 32.0
+
+# Floorplan
+# The column of slices sets the height. The outline is 1.5 times as tall as
+# it is wide, and the east strip takes the rest of the width.
+set height_over_width 1.5
+set core_margin 1.08
+set west_strip 8.0
+set channel 10.0
+set south_margin 4.0
+set north_margin 4.0
+set sram_gap 6.0
+set east_margin_min 4.0
+set macro_halo {1.0 1.0}
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_size {0.240 0.024}
+set west_middle_pins {dsp_clk cfg_clk dsp_rst_n cfg_rst_n adc_valid}
+set control_pin_step 0.96
+set overlap_reach 0.0
+set south_test_pins {scan_clk scan_en test_mode}
+
+# Power grid
+# Straps as layer, width, spacing, pitch and offset. The M8 and M9 meshes put
+# VDD and VSS half a pitch apart.
+# The top's own cell rows get M5 straps too, which pdngen cuts at the slices.
+# Via stacks from the rails straight to M7 fail its channel repair
+# (PDN-0179), because the M6 straps run along the rails.
+set grid_pins M9
+set rail_width 0.018
+set straps {
+    M5 0.12 0.072 5.4 1.5
+    M6 0.288 0.096 5.4 1.5
+    M7 0.544 0.096 10.8 2.0
+    M8 1.6 10.9 25.0 5.0
+    M9 1.6 10.9 25.0 5.0
+}
+set cut_pitch(M6-M7) {0.078 0.078}
+set cut_pitch(M8-M9) {0.114 0.114}
+set sram_strap_width 0.12
+set sram_strap_spacing 0.072
+set sram_strap_pitch 2.4
+set sram_strap_offset 1.0
+
+# Scan
+set scan_chains 4
+set scan_chain_offset 0
+set scan_strip_width 2.0
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set test_mode_port test_mode
+# Scan inputs are on the south edge and outputs on the north edge.
+set scan_route straight
+
+# Placement
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Checks
+set pin_sides {
+    west {adc_* dsp_clk cfg_clk dsp_rst_n cfg_rst_n}
+    south {ovl_south_data* scan_clk scan_en test_mode scan_in*}
+    north {ovl_north_data* axi_* scan_out*}
+    east {dec_*}
+}
+set middle_pins {dsp_clk cfg_clk dsp_rst_n cfg_rst_n}
+set middle_tolerance 2.5
+set ordered_buses {adc_data}
+set matched_buses {ovl_south_data ovl_north_data}
+set channel_max 12.0
