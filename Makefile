@@ -14,7 +14,7 @@ TOP_RTL := $(wildcard rtl/walnut_rx*.v) rtl/walnut_clock_gate.v rtl/walnut_clock
 	rtl/walnut_reset_sync.v rtl/walnut_sram.v rtl/walnut_config.vh
 SETUP := flow/setup.tcl flow/kit.tcl
 
-.PHONY: synth-slice floorplan-slice pdn-slice global-place-slice place-slice abstract-slice \
+.PHONY: ci synth-slice floorplan-slice pdn-slice global-place-slice place-slice abstract-slice \
 	synth-top floorplan-top pdn-top global-place-top place-top \
 	check-slice check-top ci-flow clean
 
@@ -104,6 +104,10 @@ check-top: $(TOP)/placed.odb
 	DESIGN=walnut_rx STAGE=placed $(OPENROAD) -log $(TOP)/logs/check_floorplan.log flow/check_floorplan.tcl
 
 ci-flow: check-slice
+
+# Test command of every landing
+ci:
+	bash .ci/checks.sh
 
 clean:
 	rm -rf $(SLICE) $(TOP) build/kit build/flow

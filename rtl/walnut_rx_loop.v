@@ -126,7 +126,7 @@ always @(posedge clk) begin
     end
     else begin
         integral <= integral_next;
-        proportional <= proportional_step + integral_next;
+        proportional <= proportional_step + integral_step + integral;
     end
 end
 

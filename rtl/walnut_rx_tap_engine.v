@@ -30,8 +30,8 @@ localparam WIDTH = 192 * TAPS;
 // end of step 18 (Ts + 16), one cycle after our own registers.
 localparam INDEX_STEP = 1;
 localparam SNAPSHOT_STEP = 2;
-localparam UPDATE_STEP = 6;
-localparam LOAD_STEP = 7;
+localparam UPDATE_STEP = 7;
+localparam LOAD_STEP = 8;
 localparam COMMIT_STEP = 16;
 localparam LAST_STEP = 18;
 
@@ -139,8 +139,9 @@ always @(posedge clk) begin
 end
 
 // Per real component
-// The four-slice sum and the step size take one stage each, so the index
-// being updated trails the gradient index by four cycles.
+// The arrival register, the four-slice sum and the step size take one stage
+// each, so index i is written into the master taps at step 7 + i and loaded
+// into the slices' shadow taps from step 8 + i.
 genvar part;
 generate
     for (part = 0; part < 8; part = part + 1) begin : g_component
@@ -149,11 +150,16 @@ generate
         wire [26:0]       difference;
         wire [12:0]       rounded_wide;
 
+        // The slices' gradients are registered on arrival, because the
+        // spine wire and a four-way add do not fit one cycle together.
+        reg [95:0] arrived;
+
         always @(posedge clk) begin
-            gradient <= {{2{grad_data[24*part+23]}}, grad_data[24*part +: 24]}
-                      + {{2{grad_data[192+24*part+23]}}, grad_data[192+24*part +: 24]}
-                      + {{2{grad_data[384+24*part+23]}}, grad_data[384+24*part +: 24]}
-                      + {{2{grad_data[576+24*part+23]}}, grad_data[576+24*part +: 24]};
+            arrived <= {grad_data[576+24*part +: 24], grad_data[384+24*part +: 24], grad_data[192+24*part +: 24], grad_data[24*part +: 24]};
+            gradient <= {{2{arrived[23]}}, arrived[23:0]}
+                      + {{2{arrived[47]}}, arrived[47:24]}
+                      + {{2{arrived[71]}}, arrived[71:48]}
+                      + {{2{arrived[95]}}, arrived[95:72]};
             scaled <= gradient >>> mu;
         end
 

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Checks run on every landing, counted into one closing line
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+logs=build/ci
+mkdir -p "$logs"
+
+record() {
+    local name=$1 status=$2
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name (log: $logs/$name.log)"
+        tail -20 "$logs/$name.log"
+    fi
+}
+
+# Sign-off of the sources, beside the slice flow
+# The bench, its mutants and the flow share the 15 cores: 8 for the flow,
+# 3 for each level's sign-off run.
+signoff run signoff/walnut_rx.toml --only lock,design,bench,mutants -j 3 \
+    --out build/signoff/ci-walnut_rx > "$logs/signoff-walnut_rx.log" 2>&1 &
+rx_job=$!
+signoff run signoff/walnut_slice.toml --only lock,design,bench,mutants -j 3 \
+    --out build/signoff/ci-walnut_slice > "$logs/signoff-walnut_slice.log" 2>&1 &
+slice_job=$!
+
+# Slice through global placement, with its design and floorplan checks
+make ci-flow > "$logs/flow-slice.log" 2>&1
+record flow-slice $?
+
+# Top synthesis, which needs the slice's views
+make synth-top > "$logs/flow-top-synth.log" 2>&1
+record flow-top-synth $?
+
+# Constraints and taps before routing
+signoff run signoff/walnut_slice.toml --early build/walnut_slice/global_place.odb -j 4 \
+    --out build/signoff/ci-early-walnut_slice > "$logs/early-walnut_slice.log" 2>&1
+record early-walnut_slice $?
+signoff run signoff/walnut_rx.toml --early build/walnut_rx/synth.v -j 4 \
+    --out build/signoff/ci-early-walnut_rx > "$logs/early-walnut_rx.log" 2>&1
+record early-walnut_rx $?
+
+wait "$rx_job"
+record signoff-walnut_rx $?
+wait "$slice_job"
+record signoff-walnut_slice $?
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
