@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run that decided something, newest last. Flow runs are at the slow
+corner (SS) with estimated parasitics, 5% derates and 28 ps of setup
+uncertainty, with ideal clocks until the clock tree is built. Hold, overflow
+and DRC stay empty until routing. Cells are after synthesis. Area is the
+slice's core or the top's die.
+
+.. csv-table::
+   :header: run, level, commit, stage reached, WNS (ps), TNS (ps), hold, overflow, DRC, cells, area (um2), record
+   :widths: 4, 5, 7, 10, 6, 7, 4, 5, 4, 6, 7, 14
+
+   r01, slice, before f76a6e9, placement, -93.3, "-14,032", --, --, --, "69,815", --, Slice size and TAPS
+   r02, slice, f76a6e9, placement, -98.1, "-9,521", --, --, --, "45,374", "10,591", Slice size and TAPS
+   r03, top, 182b246, placement, -523.2, --, --, --, --, "14,297", "66,870", First placement of both levels
+   r04, slice, da6164f, placement, -97.8, "-9,027", --, --, --, "45,374", "10,591", First placement of both levels
+   r04, top, da6164f, placement, -302.7, "-64,366", --, --, --, "12,072", "66,870", First placement of both levels
+   s01, top, 683a692, "sign-off: lock, design, bench", --, --, --, --, --, --, --, Bench and mutants
+   s02, top, 683a692, "sign-off: mutants", --, --, --, --, --, --, --, Bench and mutants
+   s03, top, 0820ed2, "sign-off: mutants", --, --, --, --, --, --, --, Bench and mutants
