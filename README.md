@@ -1,0 +1,81 @@
+# Walnut-RX
+
+Walnut-RX is the dual-polarization duobinary receiver block of an 800G O-band
+coherent-lite DSP, in ASAP7. In every cycle of dsp_clk (1.0625 GHz) it takes 8
+symbols of 6-bit I and Q samples per polarization, equalizes them with a 2x2
+butterfly FFE adapted by LMS to a 1+D target, removes the carrier phase,
+slices and decodes the precoded duobinary, and delivers 32 bits. It is built
+as a top, `walnut_rx`, over four copies of one hardened partition,
+`walnut_slice`, with four 256x64 capture SRAMs and AXI4-Lite registers.
+
+<img src="runs/r04_walnut_rx_placed.png" width="260" alt="walnut_rx after placement, run r04">
+
+*walnut_rx after placement (run r04): the four slices in a column, slice 0 at
+the south, and the SRAMs in the east strip.*
+
+## Status
+
+The design is **not signed off**. Both levels are placed at 941 ps on the
+planned floorplan, the testbench passes on the RTL with its mutants, and the
+constraints pass the early sign-off checks. Setup timing after placement still
+misses the 5% margin at both levels, and clock trees, routing and the full
+sign-off run are not done yet. RTL freeze has not been declared.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| throughput (sustained workload) | 32 bits per cycle | 32.00 | s01, 683a692 |
+| latency, adc_data to dec_data | fixed, 11 cycles | 11, checked in every bench run | s01, 683a692 |
+| setup at SS after placement (dsp_clk 941 ps) | WNS no worse than -47 ps | slice -97.8 ps, top -302.7 ps | r04, da6164f |
+| slice utilization | 62% | 62.3% at floorplan, 68.2% placed | r04, da6164f |
+| channels between slices | at most 12 um | 10.0 um | r04, da6164f |
+| SLVT share | at most 32% per level | slice 0%, top 0% (placed) | r04, da6164f |
+| slice size | 29,000 cells planned | 45,374 after synthesis (TAPS = 2) | r04, da6164f |
+| top size | 13,000 cells planned | 12,072 after synthesis | r04, da6164f |
+| dsp_clk insertion delay | at most 595 ps | not built yet | |
+| skew in a slice, block-wide, slice pins | 80, 100, 20 ps | not built yet | |
+| cfg_clk insertion and skew to dsp_clk | same limits | not built yet | |
+| clock-gate enables at SS and FF | no violation | not built yet | |
+| idle power, all regional gates closed | at most 15% of full load | not measured yet | |
+| static IR drop | 2.5% top, 0.5% slice | not run yet | |
+
+Run records and the table of runs are in `runs/`. The documents are in
+`doc/`: the Walnut-RX specification (function, arithmetic, clocking and
+floorplan), the Walnut-RX interface (ports, registers and their outcomes),
+the Design review of the plan, and the Integration notes.
+
+## Tools
+
+The project needs these installed tools: `signoff` (the sign-off command of
+this machine), Yosys with read_slang, OpenROAD with OpenSTA, Verilator,
+Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. Sign-off is `signoff run
+signoff/walnut_slice.toml`, then `signoff run signoff/walnut_rx.toml`; only
+SIGNOFF PASS counts as signed off.
+
+## Test command
+
+```
+make ci
+```
+
+`.ci/run` installs what is missing and calls it. It runs `signoff run --only
+lock,design,bench,mutants` at both levels, the slice flow through global
+placement with its design and floorplan checks, the top's synthesis, and
+`signoff run --early` on each level, and closes with a line `N passed, N
+failed`.
+
+## Building
+
+```
+make place-slice     # synthesis, floorplan, power grid, placement of walnut_slice
+make place-top       # the same for walnut_rx, with the slice's views
+```
+
+Results go to `build/walnut_slice/` and `build/walnut_rx/`. The reference
+model and its stimulus are rebuilt with `python3 model/gen_cases.py`, which
+writes `tests/cases/`.
+
+Every simulation uses the project's own model of the SRAM macro,
+`tb/fakeram_256x64.v`, because the kit's behavioural model ORs each write into
+the old word. The SRAM's Liberty view is typical-only, so figures that rest on
+it are estimates.
