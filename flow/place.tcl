@@ -1,4 +1,4 @@
-# Placement: electrical repair and legalization
+# Placement: electrical and setup repair, legalization
 
 source flow/setup.tcl
 source flow/report.tcl
@@ -9,6 +9,41 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 estimate_parasitics -placement
 repair_design
+detailed_placement
+report_wns -digits 1
+report_tns -digits 1
+
+# Setup repair on legal positions, so that the last legalization moves only
+# the new and resized cells. Resizing may move a cell to SLVT, whose share
+# the report below checks. The margin covers the last legalization and
+# mirroring, which cost about 4 ps at both levels.
+repair_timing -setup -setup_margin 10 -verbose
+
+# Rebuffering can leave a long chain of one-load buffers on the side branch
+# of a critical net (42 of them on a scan input), sized to use up exactly
+# that branch's slack, so any later move breaks it. Every rebuffer whose
+# only load is another rebuffer is removed, which leaves the last of each
+# chain.
+set block [ord::get_db_block]
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+        lappend chained [$inst getName]
+    }
+}
+puts "Chained buffers removed: [llength $chained]"
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+}
 global_connect
 
 detailed_placement
@@ -18,3 +53,4 @@ check_placement -verbose
 report_stage placed
 save_stage placed
 write_def $out_dir/placed.def
+check_slvt_share

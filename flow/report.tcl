@@ -54,9 +54,13 @@ proc report_stage {name} {
     puts $summary [format "%-5s %7d" total $total]
     close $summary
     puts [exec tail -n 14 $file]
+}
 
+proc check_slvt_share {} {
+    set counts [vt_counts]
+    set total [tcl::mathop::+ {*}[dict values $counts]]
     set slvt [expr {100.0 * [dict get $counts SL] / $total}]
     if {$slvt > $::slvt_share_max} {
-        puts "WARNING: SLVT share [format %.1f $slvt]% is over $::slvt_share_max%"
+        error "SLVT share [format %.1f $slvt]% is over the limit of $::slvt_share_max%"
     }
 }

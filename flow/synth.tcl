@@ -27,7 +27,9 @@ foreach macro $macros {
     setattr -set keep 1 t:$macro
 }
 
-synth -top $top_module -flatten -booth -noabc
+# Carry lookahead as Kogge-Stone trees. The default Brent-Kung tree takes
+# about 2 log2(n) levels, 9 on the FFE's 17-bit product adders, against 5.
+synth -top $top_module -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # Readable register names

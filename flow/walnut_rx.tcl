@@ -15,9 +15,10 @@ set sram_master fakeram_256x64
 set macros [list $sram_master $slice_master]
 
 # Synthesis
+# ABC's target allows for placement buffering, as in the slice.
 set synth_vts {LVT RVT SLVT}
 set flop_vt LVT
-set abc_delay_ps 760
+set abc_delay_ps 660
 set slvt_share_max 32.0
 
 # Floorplan

@@ -12,11 +12,15 @@ set sdc_shift constraints/walnut_slice.shift.sdc
 set macros {}
 
 # Synthesis
-# ABC maps every Vt at the slow corner. The target leaves room for
-# clock-to-output, setup, uncertainty and the wires that placement adds.
+# ABC reads every Vt at the slow corner but maps in LVT alone, and the
+# resizer moves critical cells to faster Vts after placement.
+# A register-to-register path has 941 - 28 - 33 - 82 = 798 ps of logic, or
+# 760 ps before the late derate. Placement then buffers the high-fanout nets
+# (Booth recodes into about 20 loads), which cost about 100 ps on the worst
+# FFE paths, so ABC aims at 660 ps.
 set synth_vts {LVT RVT SLVT}
 set flop_vt LVT
-set abc_delay_ps 760
+set abc_delay_ps 660
 set slvt_share_max 32.0
 
 # Floorplan
