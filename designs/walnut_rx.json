@@ -48,6 +48,7 @@
       "+test=phase",
       "+test=gaps",
       "+test=period",
+      "+test=adapt",
       "+test=capture",
       "+test=idle",
       "+test=reset_dsp",

@@ -43,6 +43,7 @@
       "+test=phase",
       "+test=gaps",
       "+test=period",
+      "+test=adapt",
       "+test=capture",
       "+test=idle",
       "+test=reset_dsp",

@@ -321,8 +321,9 @@ the read cycle.
 The kit's behavioural model of ``fakeram_256x64`` ORs each write into the old
 word and leaves the output unknown in idle cycles. Every simulation of this
 project uses its own model of the macro (``tb/fakeram_256x64.v``), with the
-same ports, in which a write replaces the word and the output holds its last
-read value.
+same ports, in which a write replaces the word and the output carries the read
+word only in the cycle after the read, and the last read word inverted in every
+other cycle.
 
 Clocks
 ------
@@ -479,6 +480,7 @@ plain                        3     69,815                flow synthesis (run r01
 Booth-coded                  3     59,931                quick count, RVT only, no delay target
 Booth-coded                  2     44,302                quick count, RVT only, no delay target
 Booth-coded                  2     45,374      14,297    flow synthesis (runs r02 and r03)
+Booth-coded                  2     47,518      13,695    flow synthesis, prefix adders (r05)
 ============================ ===== =========== ========= ===================================
 
 The datapath of a slice is mostly the 24 complex products of the FFE and the
@@ -492,5 +494,6 @@ The outline follows from the slice. Its core is its cell area over 0.62, and
 it is about 2.4 times as wide as it is tall, so that four slices stacked with
 three channels, the west strip and the east strip (an SRAM is 16.7 um wide and
 42 um tall) give a die about 1.5 times as tall as it is wide. With the counts
-above the slice is 160.3 by 69.1 um and the die 211.1 by 316.7 um. The records
+of run r05 the slice is 163.2 by 69.7 um and the die 212.6 by 318.9 um, with
+channels of 10 um. The records
 of the runs give the figures of each run.

@@ -27,8 +27,8 @@ class Channel:
     """
 
     def __init__(self, seed, start_phase=0.0, drift=0.03, scale=15.0,
-                 rotation=15.0, dispersion=(0.02 + 0.03j, 1.0, -0.01 + 0.04j),
-                 noise=0.5):
+                 rotation=15.0, rotation_phase=0.0, dispersion=(0.02 + 0.03j, 1.0, -0.01 + 0.04j),
+                 noise=0.5, step_symbol=None, step_gain=1.0):
         self.random = random.Random(seed)
         self.sources = [Prbs31(self.random.getrandbits(31)) for _ in range(4)]
         self.precoded = [0, 0, 0, 0]
@@ -36,8 +36,18 @@ class Channel:
         self.phase = math.radians(start_phase)
         self.phase_step = math.radians(drift) / SYMBOLS
         self.scale = scale
+        self.step_symbol = step_symbol
+        self.step_gain = step_gain
+        self.symbols = 0
+
+        # A phase on the cross terms makes the XY and YX taps complex
         angle = math.radians(rotation)
-        self.jones = ((math.cos(angle), -math.sin(angle)), (math.sin(angle), math.cos(angle)))
+        if rotation_phase:
+            cross = cmath.exp(1j * math.radians(rotation_phase))
+            self.jones = ((math.cos(angle), -math.sin(angle) / cross),
+                          (math.sin(angle) * cross, math.cos(angle)))
+        else:
+            self.jones = ((math.cos(angle), -math.sin(angle)), (math.sin(angle), math.cos(angle)))
         self.dispersion = dispersion
         self.noise = noise
         self.history = []
@@ -74,6 +84,11 @@ class Channel:
         carrier = cmath.exp(1j * self.phase)
         self.phase += self.phase_step
         x, y = (a * x + b * y) * carrier, (c * x + d * y) * carrier
+
+        # Amplitude step at the receiver input
+        if self.symbols == self.step_symbol:
+            self.scale *= self.step_gain
+        self.symbols += 1
 
         samples = tuple(self._quantize(value) for value in (x.real, x.imag, y.real, y.imag))
         return samples, bits

@@ -72,6 +72,21 @@ def main():
     check(phase_sum(40) > 0 and phase_sum(-40) < 0, "pulls back to 0 from +-40 degrees")
     check(phase_sum(50) < 0 and phase_sum(-50) > 0, "pulls on to +-90 from +-50 degrees")
 
+    # Channel with a cross phase and an amplitude step
+    (a, b), (c, d) = Channel(3, rotation=15.0, rotation_phase=90.0).jones
+    check(abs(abs(a) ** 2 + abs(c) ** 2 - 1) < 1e-12 and abs(a * b + c.conjugate() * d) < 1e-12
+          and abs(c.imag) > 0.25, "polarization rotation with a cross phase is unitary and complex")
+    plain = Channel(9, scale=8.0, noise=0.0)
+    stepped = Channel(9, scale=8.0, noise=0.0, step_symbol=2 * model.SYMBOLS, step_gain=2.0)
+    before = [plain.word(1)[0] == stepped.word(1)[0] for _ in range(2)]
+    doubled = True
+    for _ in range(2):
+        weak = model.unpack_word(plain.word(1)[0])
+        strong = model.unpack_word(stepped.word(1)[0])
+        for weak_symbol, strong_symbol in zip(weak, strong):
+            doubled &= all(abs(2 * x - y) <= 1 for x, y in zip(weak_symbol, strong_symbol))
+    check(all(before) and doubled, "amplitude step doubles the samples from its symbol on")
+
     # Clean signal through the identity taps
     receiver, errors = run_clean(0, 300)
     check(len(errors) == 299 and sum(errors) == 0,

@@ -19,3 +19,5 @@ slice's core or the top's die.
    s01, top, 683a692, "sign-off: lock, design, bench", --, --, --, --, --, --, --, Bench and mutants
    s02, top, 683a692, "sign-off: mutants", --, --, --, --, --, --, --, Bench and mutants
    s03, top, 0820ed2, "sign-off: mutants", --, --, --, --, --, --, --, Bench and mutants
+   r05, slice, 579ec59, placement, +4.5, 0, --, --, --, "47,518", "10,873", Timing closure at placement
+   r05, top, 579ec59, placement, +8.4, 0, --, --, --, "13,695", "67,792", Timing closure at placement
