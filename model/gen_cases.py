@@ -41,7 +41,7 @@ CASES = [
     Case("phase_075", 1200, 2075, start_phase=75),
     Case("phase_090", 1200, 2090, start_phase=90),
     Case("gaps", 1500, 3001, start_phase=20, gaps=True),
-    Case("period_0", 1000, 4000, tap_period=0, mu=0),
+    Case("period_0", 1000, 4000, tap_period=0, mu=0, zcap=True),
     Case("period_1", 1000, 4001, tap_period=1, mu=0),
     Case("period_18", 1000, 4018, tap_period=18, mu=0),
     Case("raw", 600, 5001, start_phase=0, cap_mode=1),
