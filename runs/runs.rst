@@ -21,3 +21,6 @@ slice's core or the top's die.
    s03, top, 0820ed2, "sign-off: mutants", --, --, --, --, --, --, --, Bench and mutants
    r05, slice, 579ec59, placement, +4.5, 0, --, --, --, "47,518", "10,873", Timing closure at placement
    r05, top, 579ec59, placement, +8.4, 0, --, --, --, "13,695", "67,792", Timing closure at placement
+   s04, top, 5a1427a, "sign-off: mutants", --, --, --, --, --, --, --, Bench and mutants
+   s05, top, a86c5ab, "sign-off: lock, design, bench, mutants", --, --, --, --, --, --, --, Bench and mutants
+   s06, slice, a86c5ab, "sign-off: lock, design, bench, mutants", --, --, --, --, --, --, --, Bench and mutants

@@ -8,29 +8,30 @@ slices and decodes the precoded duobinary, and delivers 32 bits. It is built
 as a top, `walnut_rx`, over four copies of one hardened partition,
 `walnut_slice`, with four 256x64 capture SRAMs and AXI4-Lite registers.
 
-<img src="runs/r04_walnut_rx_placed.png" width="260" alt="walnut_rx after placement, run r04">
+<img src="runs/r05_walnut_rx_placed.png" width="260" alt="walnut_rx after placement, run r05">
 
-*walnut_rx after placement (run r04): the four slices in a column, slice 0 at
+*walnut_rx after placement (run r05): the four slices in a column, slice 0 at
 the south, and the SRAMs in the east strip.*
 
 ## Status
 
 The design is **not signed off**. Both levels are placed at 941 ps on the
-planned floorplan, the testbench passes on the RTL with its mutants, and the
-constraints pass the early sign-off checks. Setup timing after placement still
-misses the 5% margin at both levels, and clock trees, routing and the full
-sign-off run are not done yet. RTL freeze has not been declared.
+planned floorplan and meet setup at the slow corner after placement, the
+testbench passes on the RTL with its mutants at both levels, and the
+constraints pass the early sign-off checks. Clock trees, routing and the full
+sign-off run are not done yet, and RTL freeze has not been declared.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput (sustained workload) | 32 bits per cycle | 32.00 | s01, 683a692 |
-| latency, adc_data to dec_data | fixed, 11 cycles | 11, checked in every bench run | s01, 683a692 |
-| setup at SS after placement (dsp_clk 941 ps) | WNS no worse than -47 ps | slice -97.8 ps, top -302.7 ps | r04, da6164f |
-| slice utilization | 62% | 62.3% at floorplan, 68.2% placed | r04, da6164f |
-| channels between slices | at most 12 um | 10.0 um | r04, da6164f |
-| SLVT share | at most 32% per level | slice 0%, top 0% (placed) | r04, da6164f |
-| slice size | 29,000 cells planned | 45,374 after synthesis (TAPS = 2) | r04, da6164f |
-| top size | 13,000 cells planned | 12,072 after synthesis | r04, da6164f |
+| throughput (sustained workload) | 32 bits per cycle | 32.00 | s05, a86c5ab |
+| latency, adc_data to dec_data | fixed, 11 cycles | 11, checked in every bench run | s05, a86c5ab |
+| mutants caught | 85% of all, 70% of control | pass at both levels | s05, s06, a86c5ab |
+| setup at SS after placement (dsp_clk 941 ps) | WNS no worse than -47 ps | slice +4.5 ps, top +8.4 ps | r05, 579ec59 |
+| slice utilization | 62% | 62.3% at floorplan, 66.9% placed | r05, 579ec59 |
+| channels between slices | at most 12 um | 10.0 um | r05, 579ec59 |
+| SLVT share | at most 32% per level | slice 0.6%, top 0.0% (placed) | r05, 579ec59 |
+| slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r05, 579ec59 |
+| top size | 13,000 cells planned | 13,695 after synthesis | r05, 579ec59 |
 | dsp_clk insertion delay | at most 595 ps | not built yet | |
 | skew in a slice, block-wide, slice pins | 80, 100, 20 ps | not built yet | |
 | cfg_clk insertion and skew to dsp_clk | same limits | not built yet | |
