@@ -44,6 +44,30 @@ Run records and the table of runs are in `runs/`. The documents are in
 floorplan), the Walnut-RX interface (ports, registers and their outcomes),
 the Design review of the plan, and the Integration notes.
 
+## Open items and known weaknesses
+
+- Clock trees, routing, GDS and the full sign-off run at both levels are not
+  done, so insertion delay, skew, hold, idle power, IR drop, DRC and LVS are
+  not measured yet.
+- The slice has 47,518 cells against the planned 29,000, even with two taps
+  (see the Sizes section of the specification). The sign-off limits of the
+  slice give 58,000 as its planned size, twice the specification's figure.
+- The carrier loop's spine path, from the slices' ``perr_data`` into the
+  four-way sum, has 8.4 ps of setup slack after placement with ideal clocks,
+  and the loop has no spare stage for an arrival register there.
+- Hold is not repaired yet. Before the clock tree the slice shows -7.1 ps from
+  ``smp_data`` into its first registers.
+- The slice's Liberty and LEF views come from the placed database with ideal
+  clocks, so the top is timed against an untimed clock path of the slice.
+- In the shift mode OpenSTA passes no clock edge through a clock gate whose
+  test enable is held at 1, so the flow's own check of the top runs the
+  functional mode only.
+- The bump positions in the top's sign-off configuration were computed for an
+  outline of 211.1 by 316.7 um and must be recomputed for the current one.
+- Five mutants survive the two levels' draws, each explained in the record of
+  the mutation runs. Four cannot be reached from the block's ports. The fifth
+  (the rotator's low saturation) needs a stronger input step than any case has.
+
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command of
