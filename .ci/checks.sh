@@ -29,6 +29,10 @@ signoff run signoff/walnut_slice.toml --only lock,design,bench,mutants -j 3 \
     --out build/signoff/ci-walnut_slice > "$logs/signoff-walnut_slice.log" 2>&1 &
 slice_job=$!
 
+# Four-state reset check of the control outputs
+bash tests/xcheck/run.sh > "$logs/xcheck.log" 2>&1
+record xcheck $?
+
 # Slice through global placement, with its design and floorplan checks
 make ci-flow > "$logs/flow-slice.log" 2>&1
 record flow-slice $?

@@ -24,3 +24,4 @@ slice's core or the top's die.
    s04, top, 5a1427a, "sign-off: mutants", --, --, --, --, --, --, --, Bench and mutants
    s05, top, a86c5ab, "sign-off: lock, design, bench, mutants", --, --, --, --, --, --, --, Bench and mutants
    s06, slice, a86c5ab, "sign-off: lock, design, bench, mutants", --, --, --, --, --, --, --, Bench and mutants
+   x01, top, c9c3d76, "four-state reset check (RTL)", --, --, --, --, --, --, --, Four-state reset check
