@@ -20,5 +20,5 @@ that it kept its power-up value. The check then failed in every cycle::
 A first try, a reset value of X on ``dec_valid``, passed, because that
 register takes a known value at the first edge after the reset and the check
 only starts 8 cycles later. The check therefore finds registers that keep an
-unknown value, not a reset value that the next edge overwrites. It runs in CI,
-and on the netlists only once the layout is done.
+unknown value, not a reset value that the next edge overwrites. It runs in CI on
+the RTL. It has not been run on a netlist yet.

@@ -84,7 +84,8 @@ make ci
 ```
 
 `.ci/run` installs what is missing and calls it. It runs `signoff run --only
-lock,design,bench,mutants` at both levels, the slice flow through global
+lock,design,bench,mutants` at both levels, a four-state reset check of the
+control outputs in Icarus (`tests/xcheck/run.sh`), the slice flow through global
 placement with its design and floorplan checks, the top's synthesis, and
 `signoff run --early` on each level, and closes with a line `N passed, N
 failed`.
