@@ -90,6 +90,59 @@ $(SLICE)/abstract.done: $(SLICE)/placed.odb flow/abstract.tcl constraints/walnut
 	done
 	touch $@
 
+# Clock tree, routing and the final layout
+.PHONY: cts-slice global-route-slice route-slice final-slice
+cts-slice: $(SLICE)/cts.odb
+global-route-slice: $(SLICE)/global_route.odb $(SLICE)/images/congestion.png
+route-slice: $(SLICE)/route.odb
+final-slice: $(SLICE)/final.gds $(SLICE)/images/final.png $(SLICE)/final/abstract.done
+
+build/%/cts.odb: build/%/placed.odb flow/cts.tcl flow/report.tcl constraints/%.func.sdc flow/%.tcl $(SETUP)
+	DESIGN=$* $(TIMED) $(@D)/logs/cts.time $(OPENROAD) -log $(@D)/logs/cts.log flow/cts.tcl
+
+build/%/global_route.odb: build/%/cts.odb flow/global_route.tcl flow/report.tcl constraints/%.func.sdc \
+		flow/%.tcl $(SETUP)
+	DESIGN=$* $(TIMED) $(@D)/logs/global_route.time $(OPENROAD) -log $(@D)/logs/global_route.log \
+		flow/global_route.tcl
+
+build/%/images/congestion.png: build/%/global_route.odb flow/congestion_image.py
+	python3 flow/congestion_image.py build/$*/reports/congestion.csv $@
+
+build/%/route.odb: build/%/global_route.odb flow/route.tcl flow/report.tcl constraints/%.func.sdc \
+		flow/%.tcl $(SETUP)
+	DESIGN=$* $(TIMED) $(@D)/logs/route.time $(OPENROAD) -log $(@D)/logs/route.log flow/route.tcl
+
+build/%/final.odb: build/%/route.odb flow/final.tcl flow/report.tcl constraints/%.func.sdc flow/%.tcl $(SETUP)
+	DESIGN=$* $(TIMED) $(@D)/logs/final.time $(OPENROAD) -log $(@D)/logs/final.log flow/final.tcl
+
+# The final DEF keeps every cell as an instance of its kit layout.
+KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+build/%/final.gds: build/%/final.odb flow/stream_gds.py
+	$(TIMED) $(@D)/logs/stream_gds.time $(KLAYOUT) -r flow/stream_gds.py -rd design=$* \
+		-rd routed=build/$*/final.def -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		-rd "lefs=$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(MACRO_LEFS_$*)" \
+		-rd "cells=$(KIT_GDS)" -rd output=$@ > $(@D)/logs/stream_gds.log 2>&1 || (tail $(@D)/logs/stream_gds.log; exit 1)
+
+build/%/images/final.png: build/%/final.odb flow/layout_image.py
+	mkdir -p $(@D)
+	$(KLAYOUT) -r flow/layout_image.py -rd layout=build/$*/final.def \
+		-rd "lefs=$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(MACRO_LEFS_$*)" \
+		-rd image=$@ -rd width=$(WIDTH_$*) -rd height=$(HEIGHT_$*)
+
+# Abstract views of the routed slice, one corner a session
+$(SLICE)/final/abstract.done: $(SLICE)/final.odb flow/abstract.tcl constraints/walnut_slice.func.sdc \
+		flow/walnut_slice.tcl
+	mkdir -p $(@D)
+	for corner in SS TT FF; do \
+		DESIGN=walnut_slice STAGE=final CORNER=$$corner $(OPENROAD) -log $(SLICE)/logs/abstract_final_$$corner.log \
+			flow/abstract.tcl || exit 1; \
+	done
+	touch $@
+
 # Checks of a placed level
 check-slice: $(SLICE)/global_place.odb
 	DESIGN=walnut_slice MODE=func $(OPENROAD) -log $(SLICE)/logs/check_design_func.log flow/check_design.tcl

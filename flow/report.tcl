@@ -14,9 +14,13 @@ proc vt_counts {} {
     return $counts
 }
 
-proc report_stage {name} {
+# Parasitics come from the placement unless the stage names another source
+# (-global_routing), or none when it has read or extracted its own.
+proc report_stage {name {parasitics -placement}} {
     set file $::out_dir/reports/$name.txt
-    estimate_parasitics -placement
+    if {$parasitics ne "none"} {
+        estimate_parasitics $parasitics
+    }
     report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 1 > $file
     report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
@@ -40,6 +44,7 @@ proc report_stage {name} {
     set core [$block getCoreArea]
     set core_area [expr {[$core dx] * double([$core dy]) / $dbu2}]
     set summary [open $file a]
+    puts $summary "\n[corner_slacks]"
     puts $summary [format "\nCore %.0f um2, cells %.0f um2, macros %.0f um2" $core_area $cells $macros]
     puts $summary [format "Utilization %.1f%%, cells over the area free of macros %.1f%%" \
         [expr {100.0 * ($cells + $macros) / $core_area}] [expr {100.0 * $cells / ($core_area - $macros)}]]
@@ -53,7 +58,7 @@ proc report_stage {name} {
     }
     puts $summary [format "%-5s %7d" total $total]
     close $summary
-    puts [exec tail -n 14 $file]
+    puts [exec tail -n 20 $file]
 }
 
 proc check_slvt_share {} {
@@ -62,5 +67,28 @@ proc check_slvt_share {} {
     set slvt [expr {100.0 * [dict get $counts SL] / $total}]
     if {$slvt > $::slvt_share_max} {
         error "SLVT share [format %.1f $slvt]% is over the limit of $::slvt_share_max%"
+    }
+}
+
+# Worst and total slack of each corner
+proc corner_slacks {} {
+    set lines {}
+    foreach name [sta::scenes] {
+        set scene [sta::find_scene $name]
+        foreach {check side} {setup max hold min} {
+            set worst [sta::worst_slack_scene $scene $side]
+            set total [sta::total_negative_slack_scene_cmd $scene $side]
+            lappend lines [format "%-3s %-5s worst %8s ps, total %10s ps" $name $check \
+                [sta::format_time $worst 1] [sta::format_time $total 1]]
+        }
+    }
+    return [join $lines "\n"]
+}
+
+# Latency and skew of each clock at each corner
+proc report_clock_tree {file} {
+    foreach name [sta::scenes] {
+        report_clock_latency -scenes $name -digits 1 >> $file
+        report_clock_skew -setup -scenes $name -digits 1 >> $file
     }
 }

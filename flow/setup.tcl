@@ -8,15 +8,24 @@ file mkdir $out_dir/reports $out_dir/images
 
 set_thread_count $threads
 
-# Slow corner timing views
-source $kit_dir/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-    foreach lib [cell_libs $vt SS] {
-        read_liberty $lib
-    }
+# Timing views, at the slow corner unless the stage names its corners
+if {![info exists corners]} {
+    set corners SS
 }
-foreach macro $macros {
-    read_liberty [macro_lib $macro SS]
+source $kit_dir/liberty_suppressions.tcl
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+        foreach lib [cell_libs $vt $corner] {
+            read_liberty {*}$corner_option $lib
+        }
+    }
+    foreach macro $macros {
+        read_liberty {*}$corner_option [macro_lib $macro $corner]
+    }
 }
 
 # Wire parasitics

@@ -65,6 +65,39 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set top_signal_layer M5
 
+# Clock tree
+# The clock enters at the middle of the west edge. Insertion is budgeted at
+# 250 ps inside the slice and skew at 80 ps, both at SS. The platform
+# estimates clock wires at 51 ohm/um, while the tree runs on M4 and M5, so
+# they are estimated as M5 (19 ohm/um).
+# An LVT tree reached 245 ps at the far east corners, too close to the
+# budget, and an SLVT one 212 ps.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+
+# Repair after the tree
+# Hold inside a block reads a few ps worse once it sits in the top, so
+# hold is repaired with 10 ps to spare at FF.
+set setup_margin 10
+set hold_margin 10
+
+# Global routing
+# The platform's flat 0.25 leaves M2 about half used. Shifting demand to M4
+# (0.5, 0.35 and 0.15 from M2 up) cost 16 ps of slack at SS before repair,
+# for no overflow gained.
+set route_adjustment 0.25
+
+# Detailed routing and fill
+set route_iterations 64
+# The filler placer fills each gap with the flavour of its neighbours.
+set fill_cells {}
+foreach tag {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+
 # Checks
 set pin_sides {
     west {smp_data* clk smp_valid}

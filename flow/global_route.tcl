@@ -1,0 +1,57 @@
+# Global routing, then repair on routed parasitics
+
+set corners {SS FF}
+source flow/setup.tcl
+source flow/report.tcl
+load_stage cts
+set ::clock_tree_built 1
+read_constraints
+ignore_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# Route
+pin_access
+global_route -congestion_report_file $out_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [corner_slacks]
+
+# Repair
+# The incremental router follows every change, so the overflow reported at
+# the end covers the repair buffers too.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt -verbose
+check_placement -verbose
+
+report_stage global_route -global_routing
+report_clock_tree $out_dir/reports/global_route.txt
+save_stage global_route
+
+# Congestion map, one row per gcell and layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set grid [$block getGCellGrid]
+set xs [$grid getGridX]
+set ys [$grid getGridY]
+set die [$block getDieArea]
+lappend xs [$die xMax]
+lappend ys [$die yMax]
+set map [open $out_dir/reports/congestion.csv w]
+puts $map "layer,x0,y0,x1,y1,capacity,usage"
+foreach name {M2 M3 M4 M5} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    for {set column 0} {$column < [llength $xs] - 1} {incr column} {
+        for {set row 0} {$row < [llength $ys] - 1} {incr row} {
+            set box [list [lindex $xs $column] [lindex $ys $row] \
+                [lindex $xs [expr {$column + 1}]] [lindex $ys [expr {$row + 1}]]]
+            puts $map [format "%s,%.3f,%.3f,%.3f,%.3f,%.1f,%.1f" $name \
+                {*}[lmap value $box {expr {double($value) / $dbu}}] \
+                [$grid getCapacity $layer $column $row] [$grid getUsage $layer $column $row]]
+        }
+    }
+}
+close $map
