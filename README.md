@@ -18,8 +18,11 @@ the south, and the SRAMs in the east strip.*
 The design is **not signed off**. Both levels are placed at 941 ps on the
 planned floorplan and meet setup at the slow corner after placement, the
 testbench passes on the RTL with its mutants at both levels, and the
-constraints pass the early sign-off checks. Clock trees, routing and the full
-sign-off run are not done yet, and RTL freeze has not been declared.
+constraints pass the early sign-off checks. The slice has been taken through
+its clock tree and routing to GDS once (run r06), where it misses setup by
+2.7 ps and the slew limit on one net, and its sign-off run has not finished.
+The top's clock tree and routing are not done, and RTL freeze has not been
+declared.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -32,8 +35,9 @@ sign-off run are not done yet, and RTL freeze has not been declared.
 | SLVT share | at most 32% per level | slice 0.6%, top 0.0% (placed) | r05, 579ec59 |
 | slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r05, 579ec59 |
 | top size | 13,000 cells planned | 13,695 after synthesis | r05, 579ec59 |
-| dsp_clk insertion delay | at most 595 ps | not built yet | |
-| skew in a slice, block-wide, slice pins | 80, 100, 20 ps | not built yet | |
+| dsp_clk insertion delay | at most 595 ps | inside the slice 154 to 192 ps at SS (250 budgeted); top not built | r06 |
+| setup and hold after routing, slice | no violation | setup -2.7 ps at SS, hold +1.7 ps at FF (functional mode) | r06 |
+| skew in a slice, block-wide, slice pins | 80, 100, 20 ps | 38 ps in the slice at SS; block-wide not built | r06 |
 | cfg_clk insertion and skew to dsp_clk | same limits | not built yet | |
 | clock-gate enables at SS and FF | no violation | not built yet | |
 | idle power, all regional gates closed | at most 15% of full load | not measured yet | |
@@ -46,9 +50,11 @@ the Design review of the plan, and the Integration notes.
 
 ## Open items and known weaknesses
 
-- Clock trees, routing, GDS and the full sign-off run at both levels are not
-  done, so insertion delay, skew, hold, idle power, IR drop, DRC and LVS are
-  not measured yet.
+- The top's clock tree, routing and GDS and a finished sign-off run at either
+  level are not done, so block-wide skew, idle power, IR drop and DRC are not
+  measured yet. The routed slice misses setup by 2.7 ps and the slew limit on
+  one net driving 55 loads, has no buffers on 50 ports, and misses hold in the
+  shift mode from scan_in[0] (run r06).
 - The slice has 47,518 cells against the planned 29,000, even with two taps
   (see the Sizes section of the specification). The sign-off limits of the
   slice give 58,000 as its planned size, twice the specification's figure.
