@@ -116,13 +116,17 @@ proc stitch_scan_chains {} {
     }
     set test_mode [port_net $::test_mode_port]
     set record [open $::out_dir/scan_chains.txt w]
-    puts $record "# chain scan_in scan_out flops, then the flops from scan_in to scan_out"
+    puts $record "# chain scan_in scan_out flops inverting, then the flops from scan_in to scan_out;\
+        inverting is 1 if the chain inverts as stitched (each flop from SI to QN and each inserted inverter\
+        count once), else 0"
 
     set index 0
     foreach chain [chain_orders $flops] {
         set scan_in "$::scan_in_port\[[expr {$index + $::scan_chain_offset}]\]"
         set scan_out "$::scan_out_port\[[expr {$index + $::scan_chain_offset}]\]"
         set previous [port_net $scan_in]
+        # Inversions on the chain as stitched, from scan_in to scan_out
+        set inversions 0
         foreach flop $chain {
             [$flop findITerm SI] connect $previous
             set previous [[$flop findITerm QN] getNet]
@@ -130,6 +134,8 @@ proc stitch_scan_chains {} {
                 set previous [odb::dbNet_create $block "[$flop getName]_scan"]
                 [$flop findITerm QN] connect $previous
             }
+            # SI to QN inverts.
+            incr inversions
         }
 
         # SDFH shifts through QN, so each flop inverts. An odd chain gets an
@@ -141,9 +147,11 @@ proc stitch_scan_chains {} {
             [$inverter findITerm A] connect $previous
             set previous [odb::dbNet_create $block scan_out${index}_tail]
             [$inverter findITerm Y] connect $previous
+            incr inversions
         }
 
-        # The output is held low in functional mode.
+        # The output is held low in functional mode. The AND passes the chain
+        # unchanged in shift, so it adds no inversion.
         set output_net [port_net $scan_out]
         remove_driver $output_net
         set gate [new_cell AND2x2_ASAP7_75t_R scan_out${index}_gate $location]
@@ -151,7 +159,7 @@ proc stitch_scan_chains {} {
         [$gate findITerm B] connect $test_mode
         [$gate findITerm Y] connect $output_net
 
-        puts $record "chain $index $scan_in $scan_out [llength $chain]"
+        puts $record "chain $index $scan_in $scan_out [llength $chain] [expr {$inversions % 2}]"
         foreach flop $chain {
             puts $record "  [$flop getName]"
         }

@@ -34,3 +34,5 @@ slice's core or the top's die.
    r10, top, e0aa8ed, "final, GDS; sign-off partial (ir, slack, electrical, clocks)", +21.6, 0, -5.6 (FF), 0, --, "13,695", "67,792", "Top power grid, clock trunks and hold closure"
    r11, top, fd3d1c5, "final, GDS; SIGNOFF PASS", +13.0, 0, +3.2 (FF), 0, 0, "13,695", "67,792", "Top power grid, clock trunks and hold closure"
    r12, top, "fd3d1c5 and a trial change, not committed", "final; sign-off partial (slack, electrical)", +25.3, --, -20.5 (FF), 0, --, "13,695", "67,792", "Top power grid, clock trunks and hold closure"
+   x02, slice, "cc54609 and the x02 change", "scan flush, polarity from the stitch record", --, --, --, --, --, --, --, Scan polarity from the stitch record
+   x02, top, "cc54609 and the x02 change", "scan flush, polarity from the stitch record", --, --, --, --, --, --, --, Scan polarity from the stitch record

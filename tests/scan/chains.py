@@ -19,22 +19,46 @@ MINIMUM_OVERLAP = 100
 
 
 def read_record(path):
+    # The stitch record: a line "chain INDEX SCAN_IN SCAN_OUT FLOPS INVERTING"
+    # per chain, followed by its flops one a line, indented. INVERTING (0 or
+    # 1) is the chain's polarity as the stitch stage connected it.
     chains = []
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"chain (\d+) (\S+) (\S+) (\d+)$", line.strip())
-            if match:
-                chains.append({"index": int(match.group(1)), "scan_in": match.group(2),
-                               "scan_out": match.group(3), "length": int(match.group(4))})
+        for number, line in enumerate(handle, 1):
+            text = line.rstrip("\n")
+            if not text.strip() or text.startswith("#"):
+                continue
+            if text.startswith("  ") and chains:
+                chains[-1]["listed"] += 1
+                continue
+            match = re.fullmatch(r"chain (\d+) (\S+) (\S+) (\d+)(?: (\S+))?", text.strip())
+            if not match:
+                raise ValueError(f"{path}: unreadable line {number}: {text}")
+            if match.group(5) is None:
+                raise ValueError(f"{path}: chain {match.group(1)} has no polarity field "
+                                 f"(a record written before the stitch stage recorded it)")
+            if match.group(5) not in ("0", "1"):
+                raise ValueError(f"{path}: chain {match.group(1)} has polarity '{match.group(5)}', not 0 or 1")
+            chains.append({"index": int(match.group(1)), "scan_in": match.group(2),
+                           "scan_out": match.group(3), "length": int(match.group(4)),
+                           "inverting": int(match.group(5)), "listed": 0})
     if not chains:
         raise ValueError(f"{path} lists no chain")
+    for position, chain in enumerate(chains):
+        if chain["index"] != position:
+            raise ValueError(f"{path}: chain {chain['index']} stands at position {position}")
+        listed = chain.pop("listed")
+        if listed != chain["length"]:
+            raise ValueError(f"{path}: chain {chain['index']} gives {chain['length']} flops but lists {listed}")
     return chains
 
 
 def expected_chains(args, design, top):
     # Chains of the level's own flops first, then the slices' chains in the
-    # order of their scan_in bits at the top (four per slice, slice 0 first)
-    chains = [dict(chain, source=os.path.basename(args.chains)) for chain in read_record(args.chains)]
+    # order of their scan_in bits at the top (four per slice, slice 0 first).
+    # Length and polarity come from the stitch records alone; the trace of the
+    # netlist is only compared with them.
+    chains = [dict(chain, source=f"record chain {chain['index']}") for chain in read_record(args.chains)]
     width = len(design.modules[top].bits("scan_out"))
     if args.level == "top":
         slice_chains = read_record(args.slice_chains)
@@ -45,7 +69,8 @@ def expected_chains(args, design, top):
                 index = first + slice_index * len(slice_chains) + chain["index"]
                 chains.append({"index": index, "scan_in": f"scan_in[{index}]",
                                "scan_out": f"scan_out[{index}]", "length": chain["length"],
-                               "source": f"slice chain {chain['index']}"})
+                               "inverting": chain["inverting"],
+                               "source": f"slice record chain {chain['index']}"})
     if len(chains) != width:
         raise ValueError(f"the records give {len(chains)} chains for {width} scan_out bits")
 
@@ -53,11 +78,10 @@ def expected_chains(args, design, top):
         try:
             path = design.trace(top, chain["scan_out"])
             chain["traced_flops"] = path["flops"]
+            chain["traced_inverting"] = path["inversions"] % 2
             if path["source"] != chain["scan_in"]:
                 raise netlist.TraceError(f"{chain['scan_out']} leads back to {path['source']}")
-            chain["inverting"] = path["inversions"] % 2
         except netlist.TraceError as error:
-            chain["inverting"] = None
             chain["error"] = str(error)
     return chains
 
@@ -74,7 +98,10 @@ def prepare(args):
     if unknown:
         sys.exit(f"chains: no model for {', '.join(unknown)}")
     design = netlist.Design(modules, cells, MODE_PORTS, "scan_out")
-    chains = expected_chains(args, design, top)
+    try:
+        chains = expected_chains(args, design, top)
+    except ValueError as error:
+        sys.exit(f"chains: {error}")
 
     longest = max(chain["length"] for chain in chains)
     cycles = 2 * longest + 2 * MINIMUM_OVERLAP
@@ -126,30 +153,59 @@ def check(args):
         return False
 
     print(f"{'chain':>5}  {'scan_in':<12} {'length':>6} {'traced':>6} {'seen':>6}  {'polarity':<13} "
-          f"{'seen':<13} {'X':>5}  result")
+          f"{'traced':<13} {'seen':<13} {'X':>5}  result")
     names = {0: "non-inverting", 1: "inverting", None: "unknown"}
     passed = True
+    problems = []
     for position, chain in enumerate(chains):
         bit = width - 1 - position
         inputs = "".join(line[0][bit] for line in lines)
         outputs = "".join(line[1][bit] for line in lines)
-        polarity = chain["inverting"]
+        # Expected length and polarity, both from the stitch record
+        length = chain["length"]
+        polarity = chain.get("inverting")
+        if polarity not in (0, 1):
+            polarity = None
+        traced_flops = chain.get("traced_flops")
+        traced_polarity = chain.get("traced_inverting")
         delay, seen_polarity = None, None
         for inverted in ([polarity, 1 - polarity] if polarity is not None else [0, 1]):
             delay = seen_delay(inputs, outputs, inverted)
             if delay is not None:
                 seen_polarity = inverted
                 break
-        unknown = sum(1 for value in outputs[chain["length"]:] if value not in "01")
-        ok = polarity is not None and delay == chain["length"] and seen_polarity == polarity and unknown == 0
+        unknown = sum(1 for value in outputs[length:] if value not in "01")
+
+        where = f"chain {chain['index']} ({chain['scan_in']}, {chain.get('source', 'record')})"
+        found = []
+        if polarity is None:
+            found.append("the record gives no polarity")
+        if delay is None:
+            found.append("no shifted data seen at scan_out")
+        else:
+            if delay != length:
+                found.append(f"shifted data seen after {delay} cycles, the record gives {length} flops")
+            if polarity is not None and seen_polarity != polarity:
+                found.append(f"shifted data seen {names[seen_polarity]}, the record gives {names[polarity]}")
+        if unknown:
+            found.append(f"{unknown} unknown values at scan_out after {length} cycles")
+        if chain.get("error"):
+            found.append(f"trace: {chain['error']}")
+        else:
+            if traced_flops != length:
+                found.append(f"the netlist traces {traced_flops} flops, the record gives {length}")
+            if polarity is not None and traced_polarity != polarity:
+                found.append(f"the netlist traces {names[traced_polarity]}, the record gives {names[polarity]}")
+        ok = not found
         passed &= ok
-        print(f"{chain['index']:>5}  {chain['scan_in']:<12} {chain['length']:>6} "
-              f"{chain.get('traced_flops', '-'):>6} {'-' if delay is None else delay:>6}  {names[polarity]:<13} "
+        problems.extend(f"chains: {where}: {text}" for text in found)
+        print(f"{chain['index']:>5}  {chain['scan_in']:<12} {length:>6} "
+              f"{'-' if traced_flops is None else traced_flops:>6} {'-' if delay is None else delay:>6}  "
+              f"{names[polarity]:<13} {'-' if traced_polarity is None else names[traced_polarity]:<13} "
               f"{'-' if seen_polarity is None else names[seen_polarity]:<13} {unknown:>5}  "
               f"{'PASS' if ok else 'FAIL'}")
-    for chain in chains:
-        if chain.get("error"):
-            print(f"chains: chain {chain['index']}: {chain['error']}")
+    for line in problems:
+        print(line)
     return passed
 
 

@@ -87,9 +87,11 @@ outcomes), the Design review of the plan, and the Integration notes.
   and coverage runs (s01 to s07): `grad_index` bit 1 and the `shadow_tap[1]`
   load condition in the slice, `read_pending` of one SRAM wrapper and the
   sequencer's `io_enable` in the top. They need stronger tests.
-- The scan simulation takes the expected polarity of each chain from the
-  netlist, so a chain that inverts consistently would still pass; only the
-  length is checked against an independent record.
+- The stitch records of the current layouts were written before the stitch
+  stage recorded each chain's polarity, so `make scan-slice` and `make
+  scan-top` fail on them ("no polarity field") until both levels are rebuilt
+  from global placement. Run x02 passed both on the final netlists with
+  copies of the records converted by the stitch stage's rule.
 
 ## Tools
 
@@ -137,7 +139,7 @@ fails where its target is missed:
 
 | check | make target | what it judges |
 |---|---|---|
-| scan shift | `scan-slice`, `scan-top` | a flush of every chain in Icarus on the final netlists, with the length from the stitch record |
+| scan shift | `scan-slice`, `scan-top` | a flush of every chain in Icarus on the final netlists, with each chain's expected length and polarity from the stitch record (the netlist's trace must agree with it) |
 | four-state reset | `tests/xcheck/run.sh` | no control output unknown after reset (RTL, Icarus) |
 | flat timing | `flat-timing` | both netlists with each slice's SPEF by instance, func and shift, SS, TT and FF |
 | clock targets | `clock-targets` | insertion per clock and region, skew per slice and block-wide, slice pins, cfg-to-dsp skew at crossings |
