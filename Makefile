@@ -98,8 +98,10 @@ global-route-slice: $(SLICE)/global_route.odb $(SLICE)/images/congestion.png
 route-slice: $(SLICE)/route.odb
 final-slice: $(SLICE)/final.gds $(SLICE)/images/final.png $(SLICE)/final/abstract.done
 
-build/%/cts.odb: build/%/placed.odb flow/cts.tcl flow/report.tcl constraints/%.func.sdc flow/%.tcl $(SETUP)
+build/%/cts.odb: build/%/placed.odb flow/cts.tcl flow/shift.tcl flow/test_mode_case.tcl flow/report.tcl \
+		constraints/%.func.sdc constraints/%.shift.sdc flow/%.tcl $(SETUP)
 	DESIGN=$* $(TIMED) $(@D)/logs/cts.time $(OPENROAD) -log $(@D)/logs/cts.log flow/cts.tcl
+	DESIGN=$* STAGE=cts $(TIMED) $(@D)/logs/cts_shift.time $(OPENROAD) -log $(@D)/logs/cts_shift.log flow/shift.tcl
 
 build/%/global_route.odb: build/%/cts.odb flow/global_route.tcl flow/report.tcl constraints/%.func.sdc \
 		flow/%.tcl $(SETUP)
@@ -113,8 +115,10 @@ build/%/route.odb: build/%/global_route.odb flow/route.tcl flow/report.tcl const
 		flow/%.tcl $(SETUP)
 	DESIGN=$* $(TIMED) $(@D)/logs/route.time $(OPENROAD) -log $(@D)/logs/route.log flow/route.tcl
 
-build/%/final.odb: build/%/route.odb flow/final.tcl flow/report.tcl constraints/%.func.sdc flow/%.tcl $(SETUP)
+build/%/final.odb: build/%/route.odb flow/final.tcl flow/shift.tcl flow/test_mode_case.tcl flow/report.tcl \
+		constraints/%.func.sdc constraints/%.shift.sdc flow/%.tcl $(SETUP)
 	DESIGN=$* $(TIMED) $(@D)/logs/final.time $(OPENROAD) -log $(@D)/logs/final.log flow/final.tcl
+	DESIGN=$* STAGE=final $(OPENROAD) -log $(@D)/logs/final_shift.log flow/shift.tcl
 
 # The final DEF keeps every cell as an instance of its kit layout. At the
 # top the slice's own GDS replaces its abstract, and the SRAM, which has no
@@ -142,18 +146,20 @@ build/%/images/final.png: build/%/final.odb flow/layout_image.py
 
 # The top's tree and everything after it are timed with the routed slice's views.
 # Its tree is built by its own script and balanced again in the ECO.
-$(TOP)/cts.odb: $(SLICE)/final/abstract.done flow/clock_tree_top.tcl flow/clock_arrival_ss.tcl
+$(TOP)/cts.odb: $(SLICE)/final/abstract.done flow/clock_tree_top.tcl flow/clock_arrival.tcl
 
 # The top finishes from a timing ECO on its routed database.
-$(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl flow/eco_shift.tcl flow/eco_apply.tcl flow/clock_balance_top.tcl \
-		flow/clock_arrival_ss.tcl flow/vt_swap.tcl flow/report.tcl constraints/walnut_rx.func.sdc \
+$(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl flow/eco_shift.tcl flow/test_mode_case.tcl flow/eco_apply.tcl flow/clock_balance_top.tcl \
+		flow/clock_arrival.tcl flow/vt_swap.tcl flow/report.tcl constraints/walnut_rx.func.sdc \
 		constraints/walnut_rx.shift.sdc flow/walnut_rx.tcl $(SETUP)
 	DESIGN=walnut_rx $(TIMED) $(@D)/logs/eco.time $(OPENROAD) -log $(@D)/logs/eco.log flow/eco.tcl
 	DESIGN=walnut_rx $(OPENROAD) -log $(@D)/logs/eco_shift.log flow/eco_shift.tcl
 	DESIGN=walnut_rx $(OPENROAD) -log $(@D)/logs/eco_apply.log flow/eco_apply.tcl
 
-$(TOP)/final.odb: $(TOP)/eco.odb flow/final.tcl flow/report.tcl constraints/walnut_rx.func.sdc flow/walnut_rx.tcl $(SETUP)
+$(TOP)/final.odb: $(TOP)/eco.odb flow/final.tcl flow/shift.tcl flow/test_mode_case.tcl flow/report.tcl \
+		constraints/walnut_rx.func.sdc constraints/walnut_rx.shift.sdc flow/walnut_rx.tcl $(SETUP)
 	DESIGN=walnut_rx FINAL_SOURCE=eco $(TIMED) $(@D)/logs/final.time $(OPENROAD) -log $(@D)/logs/final.log flow/final.tcl
+	DESIGN=walnut_rx STAGE=final $(OPENROAD) -log $(@D)/logs/final_shift.log flow/shift.tcl
 
 .PHONY: cts-top global-route-top route-top final-top
 cts-top: $(TOP)/cts.odb
@@ -179,10 +185,10 @@ check-slice: $(SLICE)/global_place.odb
 	DESIGN=walnut_slice $(OPENROAD) -log $(SLICE)/logs/check_floorplan.log flow/check_floorplan.tcl
 
 # OpenSTA passes no clock edge through a clock gate whose test enable is held
-# at 1, so the top's gated registers are unclocked in shift mode and only its
-# functional constraints are checked here.
+# at 1, so the shift mode is read with the gates open (flow/test_mode_case.tcl).
 check-top: $(TOP)/placed.odb
 	DESIGN=walnut_rx STAGE=placed MODE=func $(OPENROAD) -log $(TOP)/logs/check_design_func.log flow/check_design.tcl
+	DESIGN=walnut_rx STAGE=placed MODE=shift $(OPENROAD) -log $(TOP)/logs/check_design_shift.log flow/check_design.tcl
 	DESIGN=walnut_rx STAGE=placed $(OPENROAD) -log $(TOP)/logs/check_floorplan.log flow/check_floorplan.tcl
 
 ci-flow: check-slice

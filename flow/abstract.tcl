@@ -58,32 +58,38 @@ if {$stage eq "placed"} {
     read_spef $out_dir/final.spef
     set ::clock_tree_built 1
     read_sdc $view_dir/abstract_$corner.sdc
+}
 
-    # The functional constraints hold the scan ports, so the view would have
-    # no arcs to scan_out or from scan_in, and the top's shift paths through
-    # the slice would go untimed. They are freed and timed as in the flow.
-    unset_case_analysis [get_ports [list $scan_enable_port $test_mode_port $scan_in_port*]]
-    set clock [lindex [all_clocks] 0]
-    set outside [at_mean_arrival [get_name $clock]]
-    set half [expr {[get_property $clock period] / 2.0}]
-    set_input_delay {*}$outside -max $half [get_ports $scan_in_port*]
-    set_input_delay {*}$outside -min 0 [get_ports $scan_in_port*]
-    set_output_delay {*}$outside -max $half [get_ports $scan_out_port*]
-    set_output_delay {*}$outside -min 0 [get_ports $scan_out_port*]
+# The functional constraints hold the scan ports, so the view would have no
+# arcs to scan_out or from scan_in, and the top's shift paths through the
+# slice would go untimed. They are freed and given delays from the clock's
+# mean arrival.
+unset_case_analysis [get_ports [list $scan_enable_port $test_mode_port $scan_in_port*]]
+set clock [lindex [all_clocks] 0]
+set outside [at_mean_arrival [get_name $clock]]
+set half [expr {[get_property $clock period] / 2.0}]
+set_input_delay {*}$outside -max $half [get_ports $scan_in_port*]
+set_input_delay {*}$outside -min 0 [get_ports $scan_in_port*]
+set_output_delay {*}$outside -max $half [get_ports $scan_out_port*]
+set_output_delay {*}$outside -min 0 [get_ports $scan_out_port*]
 
-    # The top balances its own branches to the slices' registers, so it
-    # needs the mean latency from the clock pin to them. It is measured with
-    # the top's trunk buffer driving the pin, since with an ideal pin the
-    # slice's first clock stage read 100 ps faster than in flat timing.
+# The model is written before the clock port gets a driving cell below,
+# since write_timing_model counts that cell into every arc (about 25 ps).
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
+
+# The top balances its own branches to the slices' registers, so it needs
+# the mean latency from the clock pin to them. It is measured with the
+# top's trunk buffer driving the pin, since with an ideal pin the slice's
+# first clock stage read 100 ps faster than in flat timing.
+if {$stage ne "placed"} {
     if {[info exists ::env(CLOCK_PIN_DRIVER)]} {
         set_driving_cell -lib_cell $::env(CLOCK_PIN_DRIVER) -pin Y [get_ports $clock_port]
     }
     set latency [open $view_dir/latency_$corner.txt w]
     puts $latency [format "%.1f" [mean_clock_arrival [get_name [lindex [all_clocks] 0]]]]
     close $latency
-}
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
-
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }

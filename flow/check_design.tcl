@@ -17,7 +17,11 @@ proc fail {message} {
 # is a failure.
 set sdc [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
 sta::redirect_string_begin
-set code [catch {read_sdc $sdc} result]
+if {$mode eq "func"} {
+    set code [catch {read_sdc $sdc} result]
+} else {
+    set code [catch {read_shift_constraints} result]
+}
 set messages [sta::redirect_string_end]
 if {$code} {
     fail "$sdc: $result"
@@ -34,6 +38,21 @@ check_setup -verbose -no_input_delay -no_output_delay
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set messages [sta::redirect_string_end]
+
+# The gates' test enables, released in shift mode with their checks
+# disabled, are the only endpoints that may stay unconstrained.
+if {$mode eq "shift"} {
+    set released [lmap pin $::released_enables {get_full_name $pin}]
+    set kept {}
+    foreach line [split $messages "\n"] {
+        if {[lsearch -exact $released [string trim $line]] < 0} {
+            lappend kept $line
+        }
+    }
+    set left [lsearch -all -inline -not -regexp $kept {^\s*$|^Warning: There are \d+ unconstrained endpoints\.$}]
+    set messages [expr {[llength $left] ? [join $kept "\n"] : ""}]
+    puts "Released clock-gate test enables not counted: [llength $released]"
+}
 if {[string trim $messages] ne ""} {
     puts $messages
     fail "check_setup in $mode mode"

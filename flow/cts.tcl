@@ -8,11 +8,7 @@ load_stage placed
 read_constraints
 ignore_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {[info exists clock_wire_layers]} {
-    set_wire_rc -clock -layers $clock_wire_layers
-} else {
-    set_wire_rc -clock -layer $clock_wire_layer
-}
+set_clock_wire_rc
 
 # Tree
 if {$level eq "top"} {

@@ -41,10 +41,10 @@ foreach line [split [read $file] "\n"] {
 close $file
 
 set ::clock_tree_built 1
-read_sdc $sdc_shift
 foreach corner $corners {
     read_spef -corner $corner $out_dir/eco.spef
 }
+read_shift_constraints
 puts "Shift mode before: [corner_slacks]"
 
 set slower {SL L L R}

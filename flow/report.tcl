@@ -15,9 +15,15 @@ proc vt_counts {} {
 }
 
 # Parasitics come from the placement unless the stage names another source
-# (-global_routing), or none when it has read or extracted its own.
-proc report_stage {name {parasitics -placement}} {
+# (-global_routing), or none when it has read or extracted its own. A
+# functional report reads the functional constraints again first, so that
+# the test ports are held as sign-off holds them; a shift-mode session has
+# read its own.
+proc report_stage {name {parasitics -placement} {mode func}} {
     set file $::out_dir/reports/$name.txt
+    if {$mode eq "func"} {
+        read_sdc $::sdc_func
+    }
     if {$parasitics ne "none"} {
         estimate_parasitics $parasitics
     }

@@ -52,6 +52,15 @@ proc slice_latency {corner} {
     return $latency
 }
 
+# Clock nets are estimated on the layers that the router keeps them to.
+proc set_clock_wire_rc {} {
+    if {[info exists ::clock_wire_layers]} {
+        set_wire_rc -clock -layers $::clock_wire_layers
+    } else {
+        set_wire_rc -clock -layer $::clock_wire_layer
+    }
+}
+
 proc load_stage {name} {
     read_db $::out_dir/$name.odb
     set_parasitics
@@ -69,13 +78,9 @@ proc ignore_cells {} {
 
 # Functional constraints hold the test ports constant, and the resizer leaves
 # a constant net alone. We free them in the flow so that their trees are
-# buffered like any other net, and the shift paths get repaired.
-#
-# The functional constraints leave the scan ports without delays, so the
-# shift paths from scan_in and to scan_out would get no hold repair (the
-# first routed slice missed hold by 44 ps from scan_in[0] in the shift
-# mode). The flow times them against the mean arrival of the first clock,
-# with 0 as the earliest outside delay, as the shift constraints do.
+# buffered like any other net. The scan ports get no delays here: the shift
+# paths are timed on the shift constraints, and their hold repaired, in a
+# session of their own (flow/shift.tcl).
 #
 # The flow also tightens the electrical limits: estimated slews read lower
 # than extracted ones (a net of 55 loads read under 320 ps at global route
@@ -84,17 +89,17 @@ proc ignore_cells {} {
 set flow_max_fanout 24
 proc read_constraints {} {
     read_sdc $::sdc_func
-    set scan_ins [get_ports $::scan_in_port*]
-    set scan_outs [get_ports $::scan_out_port*]
     unset_case_analysis [get_ports [list $::scan_enable_port $::test_mode_port $::scan_in_port*]]
-    set clock [lindex [all_clocks] 0]
-    set outside [at_mean_arrival [get_name $clock]]
-    set half [expr {[get_property $clock period] / 2.0}]
-    set_input_delay {*}$outside -max $half $scan_ins
-    set_input_delay {*}$outside -min 0 $scan_ins
-    set_output_delay {*}$outside -max $half $scan_outs
-    set_output_delay {*}$outside -min 0 $scan_outs
     set_max_fanout $::flow_max_fanout [current_design]
+}
+
+# Shift constraints as sign-off reads them, with the clock gates open
+# (flow/test_mode_case.tcl)
+proc read_shift_constraints {} {
+    source flow/test_mode_case.tcl
+    read_sdc_gates_open $::sdc_shift
+    puts "Shift constraints: test_mode held on $::held_loads loads, released on\
+        [llength $::released_enables] clock-gate test enables"
 }
 
 # Slew and capacitance repair with a margin for extraction

@@ -7,7 +7,7 @@ FLAT_SLICE_NETLIST ?= $(SLICE)/final.v
 FLAT_TOP_SPEF ?= $(TOP)/final.spef
 FLAT_SLICE_SPEF ?= $(SLICE)/final.spef
 FLAT_VIEWS = $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(subst {corner},SS,$(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF))
-FLAT_SCRIPTS := targets/timing_runs.sh targets/timing_results.tcl targets/flat_design.tcl flow/kit.tcl flow/walnut_rx.tcl \
+FLAT_SCRIPTS := targets/timing_runs.sh targets/timing_results.tcl targets/flat_design.tcl flow/test_mode_case.tcl flow/kit.tcl flow/walnut_rx.tcl \
 	constraints/walnut_rx.func.sdc constraints/walnut_rx.shift.sdc
 FLAT_ENV = TOP_NETLIST='$(FLAT_TOP_NETLIST)' SLICE_NETLIST='$(FLAT_SLICE_NETLIST)' \
 	TOP_SPEF='$(FLAT_TOP_SPEF)' SLICE_SPEF='$(FLAT_SLICE_SPEF)' OUT_DIR=build/targets
@@ -21,3 +21,16 @@ flat-timing: $(FLAT_VIEWS) $(FLAT_SCRIPTS) targets/flat_timing.tcl
 # Insertion delay and skew at SS, functional mode
 clock-targets: $(FLAT_VIEWS) $(FLAT_SCRIPTS) targets/clock_targets.tcl
 	$(FLAT_ENV) targets/timing_runs.sh clock
+
+# Ten worst setup paths at SS and hold paths at FF of each level and mode,
+# for the run records
+.PHONY: worst-paths
+worst-paths: $(SLICE)/final.odb $(TOP)/final.odb targets/worst_paths.tcl flow/test_mode_case.tcl
+	mkdir -p build/targets
+	for design in walnut_slice walnut_rx; do \
+		for mode in func shift; do \
+			DESIGN=$$design MODE=$$mode openroad -no_init -no_splash -exit -threads 4 targets/worst_paths.tcl \
+				> build/targets/worst_paths_$${design}_$$mode.log 2>&1 || exit 1; \
+			grep -v '^\[' build/targets/worst_paths_$${design}_$$mode.log > build/targets/worst_paths_$${design}_$$mode.txt; \
+		done; \
+	done

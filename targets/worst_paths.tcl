@@ -1,0 +1,73 @@
+# Ten worst setup paths at SS and hold paths at FF of one level and mode, on the final layout
+
+set ::env(DESIGN) [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "walnut_rx"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set count [expr {[info exists ::env(COUNT)] ? $::env(COUNT) : 10}]
+set corners {SS FF}
+set macro_views final
+source flow/setup.tcl
+load_stage final
+foreach corner $corners {
+    read_spef -corner $corner $out_dir/final.spef
+}
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+    read_sdc $sdc_func
+} else {
+    read_shift_constraints
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Half the perimeter of the box around a net's pins, in um
+proc net_length {pin} {
+    set net [$::block findNet [get_full_name [get_net -of_objects $pin]]]
+    if {$net eq "NULL"} {
+        return 0.0
+    }
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+        - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
+
+foreach {side corner title} {max SS setup min FF hold} {
+    puts [format "\n%s, %s mode, %s %s, %d worst endpoints" $design $mode $corner $title $count]
+    puts [format "%-44s %-44s %8s %6s %8s  %s" startpoint endpoint "slack" stages "HPWL um" "largest step"]
+    foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count $count \
+            -endpoint_path_count 1 -sort_by_slack] {
+        set points [get_property $path_end points]
+        set stages 0
+        set wire 0.0
+        set largest 0.0
+        set largest_at ""
+        set previous ""
+        foreach point $points {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne ""} {
+                set step [expr {$arrival - $previous}]
+                if {$step > $largest} {
+                    set largest $step
+                    set largest_at [get_full_name $pin]
+                }
+            }
+            set previous $arrival
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+                incr stages
+                set wire [expr {$wire + [net_length $pin]}]
+            }
+        }
+        puts [format "%-44s %-44s %8.1f %6d %8.1f  %.1f ps at %s" [get_full_name [get_property $path_end startpoint]] \
+            [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $stages $wire \
+            $largest $largest_at]
+    }
+}
