@@ -23,6 +23,11 @@ write_spef $out_dir/eco.spef
 foreach corner $corners {
     read_spef -corner $corner $out_dir/eco.spef
 }
+
+# Sign-off reads the constraints with the parasitics in place, and the port
+# budgets count from the register nearest the mean clock arrival then, so
+# they are read again here.
+read_constraints
 puts "Before the ECO: [corner_slacks]"
 
 set before {}
@@ -66,16 +71,25 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 
 puts "After the setup swaps: [corner_slacks]"
 
+# Worst setup slack of the paths through a cell's outputs
+proc setup_slack_through {inst} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == output"] {
+        foreach path [find_timing_paths -through $pin -path_delay max -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
 # Hold at FF
 # A cell is slowed one step (SLVT to LVT, LVT to RVT) and kept slow only if
-# the worst setup slack does not get worse. With a test of the setup slack
-# at the slowed cell's outputs in its place, one round on the top's routed
-# database of run r09 slowed 90 cells, gained 1.4 ps of hold and left setup
-# misses of up to -397 ps (not traced); this test was not tried there, so the
-# top leaves the step out (eco_hold_rounds 0).
+# the worst setup path through it keeps eco_setup_margin. The design's worst
+# slack is no such test: while the flow timed scan_out at dsp_clk, it stood
+# at -46.5 ps there, and on run r11's routed database a swap took a
+# functional path from +13.0 to -45.3 ps without moving it.
 set eco_rounds $eco_hold_rounds
 set slower {SL L L R}
-set setup_floor [expr {min([sta::worst_slack_cmd max], 0.0)}]
 for {set round 0} {$round < $eco_rounds} {incr round} {
     set paths [find_timing_paths -path_delay min -corner FF -slack_max $eco_hold_margin \
         -group_path_count 200 -endpoint_path_count 1]
@@ -90,7 +104,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
             if {$tag eq "R" || ![swap $inst [dict get $slower $tag]]} {
                 continue
             }
-            if {[sta::worst_slack_cmd max] < $setup_floor} {
+            if {[setup_slack_through $inst] < $eco_setup_margin} {
                 swap $inst $tag
             } else {
                 incr kept
@@ -114,15 +128,6 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 # inputs' paths whose worst functional setup path at SS keeps at least
 # eco_shift_setup_floor ps: the repair slows only them, and by one or two Vt
 # steps, which cost a few ps each.
-proc setup_slack_through {inst} {
-    set worst 1e30
-    foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == output"] {
-        foreach path [find_timing_paths -through $pin -path_delay max -group_path_count 1] {
-            set worst [expr {min($worst, [get_property $path slack])}]
-        }
-    }
-    return $worst
-}
 set candidates [open $out_dir/eco_shift_candidates.txt w]
 if {[info exists shift_mean_inputs]} {
     set inputs [get_ports -filter "direction == input" $shift_mean_inputs]

@@ -15,6 +15,11 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 pin_access
 global_route -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Sign-off reads the constraints with the parasitics in place, and the port
+# budgets count from the register nearest the mean clock arrival then (read
+# without wires, that register came 16.7 ps after the mean at FF in run r11).
+read_constraints
 puts [corner_slacks]
 
 # Repair

@@ -143,7 +143,7 @@ set route_adjustment 0.25
 set eco_rounds 6
 set eco_setup_margin 5.0
 set eco_hold_margin 3.0
-set eco_hold_rounds 0
+set eco_hold_rounds 2
 
 # Detailed routing and fill
 set route_iterations 64
