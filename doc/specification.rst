@@ -371,15 +371,31 @@ slice pin and 250 ps inside a slice, against the 595 ps limit.
 The top's tree is built by script. Each slice's trunk runs from its gate
 through a buffer beside the gate, repeaters at most 60 um apart, and a buffer
 beside the slice's clock pin, so that every long clock net feeds only buffers
-and stays on M6 and M7. Branches with registers in the west or east strip get
-trunks of their own with the same repeater spacing. Every branch and slice pin
-is then padded with buffers, at the slow corner, to the latest of them. On the
-extracted routed database, a part that comes early is slowed by moving the
-buffers that only it uses to a slower Vt, which keeps placement and routing
-as they are. Each SRAM hangs on the top of the capture
-tree, so that it sees the edge ahead of the registers within the block-wide
-skew, which pays part of its hold time; it is padded only if it comes more
-than 40 ps ahead.
+and stays on M6 and M7.
+
+Every clock with registers in the east strip (always-on, cfg, io, loop and
+capture) reaches them over the same structure, placed from the floorplan. A
+trunk runs from beside the root along the channel between slices 1 and 2 to a
+spine midway between the SRAMs and the core's east edge, with a repeater at
+most every 60 um. From the spine's middle a binary tree of three levels runs
+up and down the spine to a tap at the middle of each eighth of the core's
+height, so every tap is the same number of stages and the same wire length
+from its gate, at every corner. The registers of each eighth hang on their
+clock's tap, and the tree builder builds the tree below each tap. Each SRAM
+gets a buffer beside its clock pin, fed from the capture spine one stage
+above the tap of its eighth, so that it sees the edge ahead of the registers
+that write it, which pays part of its 50 ps hold time. West strip registers
+whose leaf buffers the tree builder left on long wires get a trunk of their
+own down the west strip.
+
+Every slice pin, branch and east strip tap is then padded with buffers ahead
+of it until its mean arrival comes within half a buffer of the target at SS
+or at FF, whichever is reached first. The target at each corner is the
+latest of the branches and of the slices' registers, which see their pin's
+arrival plus the slice's own latency at that corner. Each SRAM is padded to
+40 ps ahead of the target in the same way. On the extracted routed database,
+a part that comes early at SS is slowed by moving the buffers that only it
+uses to a slower Vt, which keeps placement and routing as they are.
 
 Port timing counts from the mean clock arrival at the block's registers, so
 the budgets of the ports assume that the neighbouring blocks' registers are

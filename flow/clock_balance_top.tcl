@@ -23,7 +23,7 @@
 # Needs timing with SS loaded and parasitics read from SPEF.
 
 source flow/vt_swap.tcl
-source flow/clock_arrival_ss.tcl
+source flow/clock_arrival.tcl
 
 namespace eval clock_balance {
     variable slower {SL L L R}

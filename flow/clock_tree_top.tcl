@@ -86,7 +86,7 @@ proc clock_sinks {net} {
     return $sinks
 }
 
-source flow/clock_arrival_ss.tcl
+source flow/clock_arrival.tcl
 
 # Anchor
 # The root sits at the west core edge level with dsp_clk, which faces the
@@ -227,11 +227,143 @@ foreach inst [$block getInsts] {
     }
 }
 
+# East strip trees
+# Every clock with registers in the east strip reaches them over the same
+# structure, placed from the floorplan: a trunk along the root's channel to
+# a spine between the SRAMs and the core edge, then a binary tree along the
+# spine to a tap at the middle of each eighth of the core's height. Every
+# tap is the same number of stages and the same wire length from its root,
+# so the taps of all clocks agree at every corner. The registers of each
+# eighth hang on its tap, the tree builder builds the tree below each tap,
+# and the padding below balances the taps. A subtree with no registers is
+# left out.
+set west_edge [expr {[[[$block findInst u_slice0] getBBox] xMin] / double($dbu)}]
+set east_edge [expr {[[[$block findInst u_slice0] getBBox] xMax] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set srams_east 0.0
+foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        set srams_east [expr {max($srams_east, [[$inst getBBox] xMax] / double($dbu))}]
+    }
+}
+set spine_x [expr {($srams_east + [$core xMax] / double($dbu)) / 2.0}]
+set spine_levels 3
+set spine_taps [expr {2 ** $spine_levels}]
+
+proc eighth {y} {
+    return [expr {max(0, min($::spine_taps - 1, int(($y - $::core_y0) / $::core_height * $::spine_taps)))}]
+}
+
+# Buffers from a net along a straight line to a point, no hop longer than
+# clock_repeater_distance; returns the last buffer's output net
+proc clock_chain {net from to prefix} {
+    set master [[ord::get_db] findMaster $::clock_trunk_buffer]
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $::clock_repeater_distance)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        set buffer [odb::dbInst_create $::block $master ${prefix}_$step]
+        move_to $buffer [expr {$x0 + ($x1 - $x0) * $step / double($steps)}] \
+            [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+        $buffer setPlacementStatus FIRM
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $::block ${prefix}_net_$step]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+    }
+    return $net
+}
+
+# The subtree below a node of the spine, for the taps first to last
+proc spine_node {name net y level first last wanted} {
+    if {$level == $::spine_levels} {
+        dict set ::tap_nets $first $net
+        return
+    }
+    set half [expr {($last - $first + 1) / 2}]
+    set offset [expr {$::core_height / (2 ** ($level + 2))}]
+    foreach side {0 1} child_y [list [expr {$y - $offset}] [expr {$y + $offset}]] {
+        set low [expr {$first + $side * $half}]
+        set high [expr {$low + $half - 1}]
+        set used 0
+        foreach tap $wanted {
+            set used [expr {$used || ($tap >= $low && $tap <= $high)}]
+        }
+        if {!$used} {
+            continue
+        }
+        set child [clock_chain $net [list $::spine_x $y] [list $::spine_x $child_y] ${name}_l${level}s$side]
+        spine_node ${name}_l${level}s$side $child $child_y [expr {$level + 1}] $low $high $wanted
+    }
+}
+
+# Trunk, spine and taps from a root net to sink pins; returns the tap nets
+# by eighth
+proc east_tree {name net sinks} {
+    set tap_of {}
+    foreach iterm $sinks {
+        dict set tap_of [$iterm getName] [eighth [lindex [pin_center $iterm] 1]]
+    }
+    set wanted [lsort -integer -unique [dict values $tap_of]]
+
+    lassign [pin_center [$net getFirstOutput]] feed_x feed_y
+    set feed [list [expr {$feed_x + 1.0}] $feed_y]
+    set first [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_trunk_buffer] ${name}_trunk_0]
+    move_to $first {*}$feed
+    $first setPlacementStatus FIRM
+    lappend ::east_feeds $first $net
+    set net [odb::dbNet_create $::block ${name}_trunk_net_0]
+    $net setSigType CLOCK
+    [$first findITerm Y] connect $net
+    set net [clock_chain $net $feed [list $::spine_x $feed_y] ${name}_trunk]
+    set centre_y [expr {$::core_y0 + $::core_height / 2.0}]
+    if {abs($centre_y - $feed_y) > 1.0} {
+        set net [clock_chain $net [list $::spine_x $feed_y] [list $::spine_x $centre_y] ${name}_centre]
+    }
+
+    set ::tap_nets {}
+    spine_node $name $net $centre_y 0 0 [expr {$::spine_taps - 1}] $wanted
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect [dict get $::tap_nets [dict get $tap_of [$iterm getName]]]
+    }
+    return $::tap_nets
+}
+
+proc is_east_trunk {iterm} {
+    return [string match *_east_trunk_0 [[$iterm getInst] getName]]
+}
+
 # Trees
 set tree_roots [list [$dsp_root getName] [$cfg_root getName]]
 foreach gate $gates {
     if {![string match u_gate_slice* [$gate getName]]} {
         lappend tree_roots [[output_net $gate] getName]
+    }
+}
+set east_taps {}
+set east_feeds {}
+foreach root $tree_roots {
+    set net [$block findNet $root]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]
+                && [lindex [pin_center $iterm] 0] > $east_edge} {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    set region [string map {dsp_root_clk always_on cfg_root_clk cfg _clk ""} $root]
+    set taps [east_tree ${region}_east $net $sinks]
+    dict set east_taps $region $taps
+    puts [format "%-28s %d registers on %d east strip taps" $region [llength $sinks] [dict size $taps]]
+}
+dict for {region taps} $east_taps {
+    dict for {index net} $taps {
+        lappend tree_roots [$net getName]
     }
 }
 puts "Tree roots: $tree_roots"
@@ -240,12 +372,18 @@ clock_tree_synthesis -clk_nets $tree_roots -root_buf $clock_root_buffer -buf_lis
     -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
     -obstruction_aware -repair_clock_nets
 
+# The trunks join their roots once the trees stand, since the builder
+# would take a trunk's first buffer for a sink and build a tree to it.
+foreach {trunk net} $east_feeds {
+    [$trunk findITerm A] connect $net
+}
+
 # Root
 # The first buffer of the always-on tree becomes the branch's own start, and
 # a root buffer beside the mux drives it and the gates.
 set always_on_start [$dsp_root getITerms]
 set always_on_start [lsearch -all -inline -not [lmap iterm $always_on_start {
-    expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+    expr {[$iterm isInputSignal] && ![is_east_trunk $iterm] ? $iterm : ""}}] ""]
 if {[llength $always_on_start] != 1} {
     error "the dsp root drives [llength $always_on_start] loads after the tree, one expected"
 }
@@ -263,27 +401,33 @@ foreach mux [list $dsp_mux $cfg_mux] name {dsp_root_buffer cfg_root_buffer} {
 set cfg_start [lindex [lsearch -all -inline -not [lmap iterm [[output_net $cfg_mux] getITerms] {
     expr {[$iterm isInputSignal] ? $iterm : ""}}] ""] 0]
 set cfg_start [lindex [lsearch -all -inline -not [lmap iterm [[output_net [$cfg_start getInst]] getITerms] {
-    expr {[$iterm isInputSignal] ? $iterm : ""}}] ""] 0]
+    expr {[$iterm isInputSignal] && ![is_east_trunk $iterm] ? $iterm : ""}}] ""] 0]
 
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the
-# top of the capture tree. Its clock then runs through cells much as the
-# registers' does, and comes ahead of them at both corners. (Fed over a
-# repeated net of its own in a trial of run r10, an SRAM came 4 ps after the
-# slices' registers at SS and 65 ps after them at FF, where the hold time of
-# its inputs is 50 ps.)
-set capture_start [lindex [lsearch -all -inline -not [lmap iterm [[output_net \
-    [$block findInst u_gate_capture.u_icg]] getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""] 0]
-set capture_top [output_net [$capture_start getInst]]
+# capture spine one stage above the tap of its eighth. Its clock then runs
+# through cells much as the registers' does, and comes ahead of them by
+# about the tree below a tap. (Fed over a repeated net of its own in a trial
+# of run r10, an SRAM came 4 ps after the slices' registers at SS and 65 ps
+# after them at FF, where the hold time of its inputs is 50 ps. Fed from the
+# tap itself in a trial, they came only 10 to 29 ps ahead at SS.)
+set capture_taps [dict get $east_taps capture]
 set sram_index 0
 dict for {name root_name} $sram_pins {
     set iterm [[$block findInst $name] findITerm clk]
+    lassign [pin_center $iterm] x y
+    set nearest ""
+    dict for {tap net} $capture_taps {
+        if {$nearest eq "" || abs($tap - [eighth $y]) < abs($nearest - [eighth $y])} {
+            set nearest $tap
+        }
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] sram${sram_index}_clock_buffer]
     set net [odb::dbNet_create $block sram${sram_index}_clk]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $capture_top
+    set tap_driver [[[dict get $capture_taps $nearest] getFirstOutput] getInst]
+    [$buffer findITerm A] connect [[$tap_driver findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    lassign [pin_center $iterm] x y
     move_to $buffer [expr {$x - 2.0}] $y
     incr sram_index
 }
@@ -293,56 +437,77 @@ detailed_placement
 # Padding
 # The slices' registers see their pin's arrival plus the slice's own latency
 # (its timing view stage writes it per corner). Branches and slice pins get
-# buffers ahead of their trees and trunk buffers until their mean arrival at
-# SS comes within half a buffer of the target.
+# buffers ahead of their trees and trunk buffers until their mean arrival
+# comes within half a buffer of the target at SS or at FF.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-set slice_latency [slice_latency SS]
+set slice_latency [dict create SS [slice_latency SS] FF [slice_latency FF]]
+set pad_ratio [expr {[dict get $slice_latency FF] / [dict get $slice_latency SS]}]
 
-proc pad_branch {start sinks target} {
-    set mean [mean_arrival $sinks]
-    set step $::clock_pad_delay
+# Pads go in while both corners still want at least half a pad, so that
+# neither corner is padded past its target. Until a pad has been measured,
+# its delay at FF is taken in the ratio of the slices' latencies.
+proc branch_means {sinks} {
+    set means [corner_means $sinks]
+    return [dict create SS [dict get $means SS] FF [dict get $means FF]]
+}
+
+proc pad_branch {start sinks targets} {
+    set means [branch_means $sinks]
+    set steps [dict create SS $::clock_pad_delay FF [expr {$::clock_pad_delay * $::pad_ratio}]]
     set count 0
-    while {$target - $mean >= $step / 2.0} {
-        set pad [add_buffer -load_pins [list [sta::find_pin [$start getName]]] -buffer_cell $::clock_pad_buffer \
-            -location [pin_center $start] -buffer_name clock_pad]
-        # A pad's own output net is a few um long, and is routed as a signal
-        # net: as clock nets the router keeps them to M6 and M7, and the
-        # 70 pads by the root overflowed those layers there.
-        [[$pad findITerm Y] getNet] setSigType SIGNAL
-        $pad setPlacementStatus FIRM
+    while {1} {
+        set wants [tcl::mathfunc::min {*}[lmap corner {SS FF} {
+            expr {([dict get $targets $corner] - [dict get $means $corner]) / [dict get $steps $corner]}
+        }]]
+        if {$wants < 0.5} {
+            break
+        }
+        # One pad first, to measure its step, then as many whole pads as the
+        # corner that wants fewer still asks for
+        set batch [expr {$count == 0 ? 1 : max(1, int(floor($wants)))}]
+        for {set index 0} {$index < $batch} {incr index} {
+            set pad [add_buffer -load_pins [list [sta::find_pin [$start getName]]] -buffer_cell $::clock_pad_buffer \
+                -location [pin_center $start] -buffer_name clock_pad]
+            # A pad's own output net is a few um long, and is routed as a
+            # signal net: as clock nets the router keeps them to M6 and M7,
+            # and the 70 pads by the root overflowed those layers there.
+            [[$pad findITerm Y] getNet] setSigType SIGNAL
+            $pad setPlacementStatus FIRM
+        }
         estimate_parasitics -placement
-        set previous $mean
-        set mean [mean_arrival $sinks]
-        set step [expr {$mean - $previous}]
-        incr count
-        if {$count > 100 || $step <= 0.0} {
+        set previous $means
+        set means [branch_means $sinks]
+        foreach corner {SS FF} {
+            dict set steps $corner [expr {([dict get $means $corner] - [dict get $previous $corner]) / $batch}]
+        }
+        incr count $batch
+        if {$count > 100 || [dict get $steps SS] <= 0.0 || [dict get $steps FF] <= 0.0} {
             error "padding ahead of [$start getName] does not converge"
         }
     }
-    return [list $count $mean]
+    return [list $count {*}[dict values $means]]
 }
 
 set branches [list always_on $always_on_start cfg $cfg_start]
 foreach gate $gates {
     if {![string match u_gate_slice* [$gate getName]]} {
         set start [lindex [lsearch -all -inline -not [lmap iterm [[output_net $gate] getITerms] {
-            expr {[$iterm isInputSignal] ? $iterm : ""}}] ""] 0]
-        lappend branches [$gate getName] $start
+            expr {[$iterm isInputSignal] && ![is_east_trunk $iterm] ? $iterm : ""}}] ""] 0]
+        if {$start ne ""} {
+            lappend branches [$gate getName] $start
+        }
     }
 }
-# Strip trunks
+# West strip trunks
 # The tree builder puts the upper levels of a tree in the middle of its
-# sinks, which here is over the slices, so a branch with registers in the
-# west and east strips gets wires of 100 to 200 um across the slices with
-# no buffer on them, and those registers come up to 100 ps late. The leaf
-# buffers of each strip half (west or east, north or south of the root) are
-# moved to a trunk of their own, from beside the gates through a repeater
-# every 80 um or so, and the buffers left without loads go.
-set west_edge [expr {[[[$block findInst u_slice0] getBBox] xMin] / double($dbu)}]
-set east_edge [expr {[[[$block findInst u_slice0] getBBox] xMax] / double($dbu)}]
-
+# sinks, which can lie over the slices or in the channels between them, so
+# a west strip register's leaf buffer can hang on a wire of 100 to 150 um
+# with no buffer on it (a clock slew of 460 ps in a trial). Such leaf
+# buffers of each west strip half (north or south of the root) are moved to
+# a trunk of their own, from beside the gates through a repeater every
+# clock_repeater_distance um, and the buffers left without loads go.
 proc leaf_buffers {net} {
     set leaves {}
     set pending [list $net]
@@ -449,7 +614,6 @@ proc add_trunk {name start points leaves} {
 }
 
 proc split_strips {name start} {
-    lassign [pin_center $start] start_x start_y
     set leaves [leaf_buffers [output_net [$start getInst]]]
     lassign [pin_center [[$start getNet] getFirstOutput]] feed_x feed_y
     set feed_x [expr {$feed_x + 1.0}]
@@ -457,27 +621,17 @@ proc split_strips {name start} {
     foreach leaf $leaves {
         lassign [sink_centre $leaf] x y
         set half [expr {$y > $::anchor_y ? "north" : "south"}]
-        if {$x > $::east_edge && $start_x < $::east_edge - 20.0} {
-            dict lappend groups east_$half $leaf
-        } elseif {$x < $::west_edge && $start_x > $::west_edge + 20.0} {
+        set driver_x [lindex [pin_center [[[$leaf findITerm A] getNet] getFirstOutput]] 0]
+        if {$x < $::west_edge && $driver_x > $::west_edge + 20.0} {
             dict lappend groups west_$half $leaf
         }
     }
     set starts {}
     dict for {group members} $groups {
-        if {[llength $members] > 0.5 * [llength $leaves]} {
-            continue
-        }
         set ys [lmap leaf $members {lindex [pin_center [$leaf findITerm Y]] 1}]
         set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        if {[string match east* $group]} {
-            set x [expr {$::east_edge + 1.0}]
-            set points [list [list $feed_x $feed_y] [list [expr {($feed_x + $x) / 2.0}] $::anchor_y] \
-                [list $x $::anchor_y] [list $x $mean_y]]
-        } else {
-            set x [expr {$::west_edge - 2.0}]
-            set points [list [list $feed_x $feed_y] [list $x [expr {($::anchor_y + $mean_y) / 2.0}]] [list $x $mean_y]]
-        }
+        set x [expr {$::west_edge - 2.0}]
+        set points [list [list $feed_x $feed_y] [list $x [expr {($::anchor_y + $mean_y) / 2.0}]] [list $x $mean_y]]
         lappend starts ${name}_$group [add_trunk ${name}_$group $start $points $members]
         puts [format "%-28s %d leaf buffers moved to the %s trunk" $name [llength $members] $group]
     }
@@ -486,10 +640,74 @@ proc split_strips {name start} {
 
 set split {}
 foreach {name start} $branches {
-    lappend split $name $start
-    lappend split {*}[split_strips [string map {u_gate_ "" .u_icg ""} $name] $start]
+    set start_name [[$start getInst] getName]
+    lappend split $name $start_name $start
+    foreach {part part_start} [split_strips [string map {u_gate_ "" .u_icg ""} $name] $start] {
+        lappend split $part [[$part_start getInst] getName] $part_start
+    }
 }
-set branches $split
+
+# Each east strip tap is a branch of its own, padded from its last buffer.
+dict for {region taps} $east_taps {
+    dict for {index net} $taps {
+        set driver [[$net getFirstOutput] getInst]
+        lappend split ${region}_east_$index [$driver getName] [$driver findITerm A]
+    }
+}
+
+# What is left of the builder's trees below a moved leaf goes, but for the
+# dummy loads that balance them (clkload*), and a tree that lost every leaf
+# goes with its start.
+proc remove_tree {inst} {
+    set net [output_net $inst]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                remove_tree [$iterm getInst]
+            }
+        }
+        odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+}
+
+proc prune_tree {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"
+                && ![string match clkload* [$inst getName]]} {
+            if {[llength [clock_sinks [output_net $inst]]] == 0} {
+                remove_tree $inst
+            } else {
+                prune_tree [output_net $inst]
+            }
+        }
+    }
+}
+
+set branches {}
+set removed 0
+foreach {name start_name start} $split {
+    set inst [$block findInst $start_name]
+    if {$inst ne "NULL" && [llength [clock_sinks [output_net $inst]]] == 0} {
+        set above [[$inst findITerm A] getNet]
+        remove_tree $inst
+        remove_unloaded $above
+        set inst NULL
+    }
+    if {$inst eq "NULL"} {
+        puts "$name: every leaf moved to the strip trees"
+        continue
+    }
+    set before [llength [$block getInsts]]
+    prune_tree [output_net $inst]
+    incr removed [expr {$before - [llength [$block getInsts]]}]
+    lappend branches $name $start
+}
+puts "Tree cells left without sinks and removed: $removed"
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -526,34 +744,56 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# The target is the latest of the branches' means and the slices' registers
-# behind the latest slice pin. Every slice pin is then padded to the target
-# less the slice's latency, and every branch to the target.
+# The target at each corner is the latest of the branches' means and the
+# slices' registers behind the latest slice pin. Every slice pin is then
+# padded to the target less the slice's latency, and every branch to the
+# target.
 set slice_pins {}
 foreach index {0 1 2 3} {
     lappend slice_pins [[$block findInst u_slice$index] findITerm clk]
 }
-set pin_arrivals [lmap iterm $slice_pins {mean_arrival [list $iterm]}]
-set target [expr {[tcl::mathfunc::max {*}$pin_arrivals] + $slice_latency}]
+set pin_arrivals [lmap iterm $slice_pins {branch_means [list $iterm]}]
+set targets {}
+foreach corner {SS FF} {
+    set latest [tcl::mathfunc::max {*}[lmap means $pin_arrivals {dict get $means $corner}]]
+    dict set targets $corner [expr {$latest + [dict get $slice_latency $corner]}]
+}
 set measured {}
 foreach {name start} $branches {
     set sinks [clock_sinks [output_net [$start getInst]]]
-    set mean [mean_arrival $sinks]
-    dict set measured $name [list $sinks $mean]
-    set target [expr {max($target, $mean)}]
+    set means [branch_means $sinks]
+    dict set measured $name [list $sinks $means]
+    foreach corner {SS FF} {
+        dict set targets $corner [expr {max([dict get $targets $corner], [dict get $means $corner])}]
+    }
 }
-puts [format "Slice pins %s ps, slice latency %.1f ps, target %.1f ps" \
-    [lmap value $pin_arrivals {format %.1f $value}] $slice_latency $target]
+proc targets_less {targets amounts} {
+    return [dict create SS [expr {[dict get $targets SS] - [dict get $amounts SS]}] \
+        FF [expr {[dict get $targets FF] - [dict get $amounts FF]}]]
+}
+foreach corner {SS FF} {
+    puts [format "%s: slice pins %s ps, slice latency %.1f ps, target %.1f ps" $corner \
+        [lmap means $pin_arrivals {format %.1f [dict get $means $corner]}] \
+        [dict get $slice_latency $corner] [dict get $targets $corner]]
+}
 foreach pin $slice_pins buffer $trunk_buffers before $pin_arrivals {
-    lassign [pad_branch [$buffer findITerm A] [list $pin] [expr {$target - $slice_latency}]] count after
-    puts [format "%-28s pin %.1f ps, %d pads, %.1f ps" [[$pin getInst] getName] $before $count $after]
+    lassign [pad_branch [$buffer findITerm A] [list $pin] [targets_less $targets $slice_latency]] count ss ff
+    puts [format "%-28s pin %.1f / %.1f ps, %d pads, %.1f / %.1f ps (SS / FF)" [[$pin getInst] getName] \
+        [dict get $before SS] [dict get $before FF] $count $ss $ff]
 }
 
 # The pins must agree within 20 ps, and a pad moves a pin by 15 to 20 ps, so
 # the buffer ahead of each trunk buffer is sized to bring its pin nearest the
-# mean of the four.
-set pin_arrivals [lmap iterm $slice_pins {mean_arrival [list $iterm]}]
-set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / 4.0}]
+# mean of the four, the worse of the two corners counting.
+proc pin_error {pin mean} {
+    set means [branch_means [list $pin]]
+    return [expr {max(abs([dict get $means SS] - [dict get $mean SS]), abs([dict get $means FF] - [dict get $mean FF]))}]
+}
+set pin_arrivals [lmap iterm $slice_pins {branch_means [list $iterm]}]
+set pin_mean {}
+foreach corner {SS FF} {
+    dict set pin_mean $corner [expr {[tcl::mathop::+ {*}[lmap means $pin_arrivals {dict get $means $corner}]] / 4.0}]
+}
 foreach pin $slice_pins buffer $trunk_buffers {
     set ahead [[[$buffer findITerm A] getNet] getFirstOutput]
     set inst [$ahead getInst]
@@ -561,11 +801,11 @@ foreach pin $slice_pins buffer $trunk_buffers {
         continue
     }
     set best [[$inst getMaster] getName]
-    set best_error [expr {abs([mean_arrival [list $pin]] - $pin_mean)}]
+    set best_error [pin_error $pin $pin_mean]
     foreach cell $clock_trim_buffers {
         $inst swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
-        set error [expr {abs([mean_arrival [list $pin]] - $pin_mean)}]
+        set error [pin_error $pin $pin_mean]
         if {$error < $best_error} {
             set best $cell
             set best_error $error
@@ -573,26 +813,32 @@ foreach pin $slice_pins buffer $trunk_buffers {
     }
     $inst swapMaster [[ord::get_db] findMaster $best]
     estimate_parasitics -placement
-    puts [format "%-28s pin %.1f ps with %s" [[$pin getInst] getName] [mean_arrival [list $pin]] $best]
+    set means [branch_means [list $pin]]
+    puts [format "%-28s pin %.1f / %.1f ps with %s" [[$pin getInst] getName] [dict get $means SS] \
+        [dict get $means FF] $best]
 }
 foreach {name start} $branches {
     lassign [dict get $measured $name] sinks before
-    lassign [pad_branch $start $sinks $target] count after
-    set times [arrivals $sinks]
-    puts [format "%-28s %5d sinks, mean %.1f ps, %d pads, %.1f ps, %.1f to %.1f ps" $name [llength $sinks] \
-        $before $count $after [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    lassign [pad_branch $start $sinks $targets] count ss ff
+    set times [arrivals $sinks SS]
+    puts [format "%-28s %5d sinks, mean %.1f / %.1f ps, %d pads, %.1f / %.1f ps, SS %.1f to %.1f ps" $name \
+        [llength $sinks] [dict get $before SS] [dict get $before FF] $count $ss $ff \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
+
 # Each SRAM is padded to come clock_sram_lead ahead of the target if it is
 # earlier still: its clock then falls within the block-wide skew, and the
 # lead pays for part of its long hold time on the inputs that the slices and
 # the capture registers drive. In the first routed top the SRAMs came 55 to
 # 80 ps ahead of the registers, which made most of its block-wide skew.
+set sram_targets [targets_less $targets [dict create SS $clock_sram_lead FF $clock_sram_lead]]
 foreach sram [lsort [dict keys $sram_pins]] {
     set iterm [[$block findInst $sram] findITerm clk]
     set start [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
-    set before [mean_arrival [list $iterm]]
-    lassign [pad_branch $start [list $iterm] [expr {$target - $clock_sram_lead}]] count after
-    puts [format "%-28s clock %.1f ps, %d pads, %.1f ps" $sram $before $count $after]
+    set before [branch_means [list $iterm]]
+    lassign [pad_branch $start [list $iterm] $sram_targets] count ss ff
+    puts [format "%-28s clock %.1f / %.1f ps, %d pads, %.1f / %.1f ps" $sram [dict get $before SS] \
+        [dict get $before FF] $count $ss $ff]
 }
 
 # The structure stays where it was put, to within the legal sites around it.
