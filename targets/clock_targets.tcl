@@ -2,12 +2,23 @@
 
 source targets/timing_results.tcl
 set mode func
-set corner SS
+set corner [setting CORNER SS]
 set run clock_targets_$corner
 note "Clock targets of walnut_rx, $mode mode, $corner corner"
 
 if {[catch {
     source targets/flat_design.tcl
+
+    # The targets stand at SS. At another corner the same tables are printed
+    # for comparison, and only the views are judged.
+    if {$corner ne "SS"} {
+        rename record record_judged
+        proc record {key figure limit passed} {
+            if {[string match flat_* $key]} {
+                record_judged $key $figure $limit $passed
+            }
+        }
+    }
 
     set insertion_limit [setting INSERTION_LIMIT 595]
     set slice_skew_limit [setting SLICE_SKEW_LIMIT 80]
@@ -151,18 +162,24 @@ if {[catch {
         return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
 
+    proc mean {values} {
+        return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+
     # Insertion delay and block-wide skew per clock, and per region
     set extremes {}
-    note [format "\n%-10s %-10s %8s %9s %9s %9s" clock region registers "min (ps)" "max (ps)" "skew (ps)"]
+    note [format "\n%-10s %-10s %8s %9s %9s %9s %9s" clock region registers "min (ps)" "mean (ps)" "max (ps)" \
+        "skew (ps)"]
     foreach clock $clocks {
-        lassign [spread [dict values $arrivals($clock)]] early late
-        note [format "%-10s %-10s %8d %9.1f %9.1f %9.1f" $clock all [dict size $arrivals($clock)] $early $late \
-            [expr {$late - $early}]]
+        set values [dict values $arrivals($clock)]
+        lassign [spread $values] early late
+        note [format "%-10s %-10s %8d %9.1f %9.1f %9.1f %9.1f" $clock all [dict size $arrivals($clock)] $early \
+            [mean $values] $late [expr {$late - $early}]]
         foreach region [lsort [dict keys $regions($clock)]] {
             set values [dict values [dict get $regions($clock) $region]]
             lassign [spread $values] region_early region_late
-            note [format "%-10s %-10s %8d %9.1f %9.1f %9.1f" $clock $region [llength $values] $region_early \
-                $region_late [expr {$region_late - $region_early}]]
+            note [format "%-10s %-10s %8d %9.1f %9.1f %9.1f %9.1f" $clock $region [llength $values] $region_early \
+                [mean $values] $region_late [expr {$region_late - $region_early}]]
             if {$clock eq "dsp_clk"} {
                 record insertion_$region [format %.1f $region_late] $insertion_limit \
                     [expr {$region_late <= $insertion_limit}]

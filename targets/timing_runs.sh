@@ -22,7 +22,7 @@ case $what in
         required=(flat_setup flat_hold flat_unclocked flat_parasitics flat_constraints)
         ;;
     clock)
-        sessions=("clock_targets_SS targets/clock_targets.tcl 4")
+        sessions=("clock_targets_SS targets/clock_targets.tcl 4" "clock_targets_FF targets/clock_targets.tcl 4 CORNER=FF")
         required=(clocked_registers sram_clocks clock_paths insertion_dsp_clk insertion_cfg_clk skew_dsp_clk skew_cfg_clk
             skew_slice0 skew_slice1 skew_slice2 skew_slice3 slice_gates slice_pin_skew crossing_skew
             insertion_slice0 insertion_slice1 insertion_slice2 insertion_slice3 insertion_io insertion_loop
@@ -70,7 +70,9 @@ for session in "${sessions[@]}"; do
     if [ "$rc" != 0 ] && ! grep -q '^FAIL ' <<< "$lines"; then
         echo "FAIL ${name}_run none (exit code $rc with no failed target)" >> "$summary"
     fi
-    for key in "${required[@]}"; do
+    owed=("${required[@]}")
+    [ "$name" = clock_targets_FF ] && owed=(flat_parasitics_func_FF flat_constraints_func_FF)
+    for key in "${owed[@]}"; do
         if ! grep -qE "^(PASS|FAIL) $key$suffix " <<< "$lines"; then
             echo "FAIL $key$suffix none (missing from $out/$name.txt)" >> "$summary"
         fi
