@@ -3,16 +3,18 @@
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 
+# The slice's sign-off runs beside the top's layout. Every later step runs
+# whatever an earlier one gave, so that one run reports them all; the top's
+# sign-off also reads the slice's verdict.
 signoff:
 	$(MAKE) clean
 	$(MAKE) final-slice abstract-slice
-	$(MAKE) final-top
-	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
-	$(MAKE) own-checks
+	status=0; \
+	$(MAKE) -j2 -k final-top signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
-# The top's sign-off needs the slice's run to say PASS, so both always run
-# and the recipe fails afterwards.
 signoff-slice: $(SLICE)/final.gds
 	signoff run signoff/walnut_slice.toml -j 8 --record
 
