@@ -199,7 +199,8 @@ boundary register holds the value:
   addition included) and the accumulators clear at the edge that ends the
   cycle.
 * ``grad_index``: ``grad_data`` shows the snapshot of that index in the next
-  cycle.
+  cycle, or zero for an index without taps (2 and 3 at TAPS = 2). The top
+  asks only for indices that have taps.
 * ``rot_cos`` and ``rot_sin``: used by the rotator products in the cycle.
 * ``cap_raw``: selects the word that enters the capture register at the edge
   that ends the cycle.

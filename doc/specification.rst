@@ -279,6 +279,15 @@ reset ``M`` holds the identity (2^20 on XX and YY tap 1), the accumulators,
 snapshots and count are zero and the engine is idle. ``TAP_PERIOD`` resets to
 64 and ``MU`` to 1.
 
+With two taps the engine reads and loads only indices 0 and 1, so bit 1 of
+``grad_index`` is always 0 at the slices, and their answer to index 2 or 3
+(zero, since those indices have no taps) is never asked for. Index 2 exists
+only at TAPS = 3, and index 3 never. Index 1 is also the last index loaded,
+and ``tap_data`` keeps its row from that load until the commit, so at TAPS = 2
+a slice's shadow register of index 1 always holds the same taps as
+``tap_data`` when the commit comes. That register and its load condition serve
+the function only at TAPS = 3, where index 2 is loaded after index 1.
+
 The adaptation time constant is about 2^(8 + MU) words whatever the period,
 because a longer period sums more gradients into each step. At the reset
 value of ``MU`` that is about 512 words, against about 100 to 150 words for
@@ -317,6 +326,14 @@ read.
 The memories are single-port. The SRAM wrapper registers the read word and
 holds it until the next read, because the macro's output is not held after
 the read cycle.
+
+A memory access starts at the dsp edge after a cfg edge, and the wrapper
+holds the word at the end of the access's second cycle, so the AXI port always
+takes it at the next dsp edge, which is a cfg edge. The register is needed,
+because the macro shows the word only in the cycle before. Keeping the word
+after that edge (the wrapper's ``read_pending`` condition) serves no read at
+the specified clocking. It would matter only if the port took the word at a
+later edge, which the 2:1 relation of the clocks rules out.
 
 The kit's behavioural model of ``fakeram_256x64`` ORs each write into the old
 word and leaves the output unknown in idle cycles. Every simulation of this
@@ -417,6 +434,15 @@ While RUN is clear, a memory read opens the capture gate for the read and
 closes it 4 cycles after the read word is held. While the dsp reset is
 asserted every gate is forced open, so that every region sees the reset. In
 shift mode every gate is held open by its test enable.
+
+The io gate only saves clock power. It has the same enable as the slices'
+gates, and they close either 32 cycles after RUN is cleared, once the pipeline
+has drained, or as a dsp reset ends with RUN clear, once the reset has cleared
+the io region and the slices' qualifiers. The io region's valid bits and
+output register are then zero and would take zero again. Only align_reg and
+ovl_reg would take new samples, and the slices see them as one unqualified
+word at the edge where the gates open again, which no output uses. No port
+therefore shows whether the io clock runs while the gates are closed.
 
 Resets
 ------

@@ -36,3 +36,5 @@ slice's core or the top's die.
    r12, top, "fd3d1c5 and a trial change, not committed", "final; sign-off partial (slack, electrical)", +25.3, --, -20.5 (FF), 0, --, "13,695", "67,792", "Top power grid, clock trunks and hold closure"
    x02, slice, "cc54609 and the x02 change", "scan flush, polarity from the stitch record", --, --, --, --, --, --, --, Scan polarity from the stitch record
    x02, top, "cc54609 and the x02 change", "scan flush, polarity from the stitch record", --, --, --, --, --, --, --, Scan polarity from the stitch record
+   s08a, top, cc54609, "sign-off: mutants", --, --, --, --, --, --, --, Mutant survivors
+   s08b, slice, cc54609, "sign-off: mutants", --, --, --, --, --, --, --, Mutant survivors

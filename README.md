@@ -83,10 +83,13 @@ outcomes), the Design review of the plan, and the Integration notes.
 - The top needs about 2,600 hold buffers (2,165 after the tree and 469 after
   global routing in r11), most of them at the SRAMs' inputs (which need
   about 50 ps of hold) and on the slice outputs.
-- Mutants that survive the draws are named in the records of the mutation
-  and coverage runs (s01 to s07): `grad_index` bit 1 and the `shadow_tap[1]`
-  load condition in the slice, `read_pending` of one SRAM wrapper and the
-  sequencer's `io_enable` in the top. They need stronger tests.
+- Two mutants survive each level's draw: `grad_index` bit 1 and the
+  `shadow_tap[1]` load condition in the slice, `read_pending` of one SRAM
+  wrapper and the sequencer's `io_enable` in the top. Run s08 shows, with a
+  proof for each, that no input within the interface's rules makes them
+  visible at walnut_rx's ports with two taps, so no test can catch them. The
+  two in the slice would show at the slice's own ports, which only a bench of
+  the slice alone could drive.
 - The stitch records of the current layouts were written before the stitch
   stage recorded each chain's polarity, so `make scan-slice` and `make
   scan-top` fail on them ("no polarity field") until both levels are rebuilt
