@@ -85,7 +85,9 @@ Proofs
 Each proof is a SymbiYosys harness (``abc pdr``, multiclock) around the RTL
 modules of the logic involved, unchanged, with a power-up reset of 10 to 12
 dsp cycles and every other input free in every cycle. The harnesses are in
-``build/s08/formal/``. A few lines are copied from the RTL where the module
+``tests/formal/``, and ``tests/formal/run.sh`` runs the three proofs and the
+four variants below that must fail (run f01, about 20 minutes on a loaded
+machine: the proofs passed and the variants failed). A few lines are copied from the RTL where the module
 that holds them is too large to include or holds the mutant (the slice's
 boundary registers, the SRAM wrapper's register, the capture controller's
 memory enables), and each copy names its source.
@@ -129,7 +131,8 @@ of two cycles.
 Differential runs
 -----------------
 
-A random harness (``build/s08/stress/``) drove the mutants check's own builds
+A random harness, built on the mutants check's own builds and therefore not
+kept in the repository, drove those builds
 of the mutated RTL within the interface's rules: traffic with gaps and idle
 spells, overlap from the stack or random, RUN set and cleared at random,
 TAP_PERIOD from 0 to 1023 (mostly short), MU from 0 to 10, arms, memory reads

@@ -1,0 +1,1 @@
+`define WALNUT_TAPS 3
