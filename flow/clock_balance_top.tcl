@@ -10,8 +10,9 @@
 #
 # The parts are:
 # - the four slices, each seen as its clock pin's arrival plus the slice's
-#   own mean latency (written by its timing view stage); the latest slice
-#   sets the target;
+#   own mean latency (written by its timing view stage); the latest slice,
+#   or the median of the top's registers if that is later, sets the target,
+#   and every slice is brought up to it;
 # - each leaf buffer of the top's registers (dsp_clk and cfg_clk), with the
 #   mean arrival at its registers, brought up to the target where it is
 #   more than clock_balance_early ps ahead;
@@ -95,27 +96,6 @@ proc clock_balance::raise {sinks buffers goal tolerance} {
 proc clock_balance::run {slice_latency early sram_lead} {
     set block [ord::get_db_block]
 
-    # Slices
-    set slices {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $::slice_master} {
-            lappend slices [$inst findITerm clk]
-        }
-    }
-    set slices [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $slices]
-    set pins [lmap iterm $slices {mean [list $iterm]}]
-    set latest [tcl::mathfunc::max {*}$pins]
-    set target [expr {$latest + $slice_latency}]
-    set report {}
-    foreach iterm $slices before $pins {
-        set made [raise [list $iterm] [own_buffers $iterm] $latest 2.0]
-        lappend report [format "%-28s pin %.1f ps, %d swaps, %.1f ps" [[$iterm getInst] getName] $before $made \
-            [mean [list $iterm]]]
-    }
-    set pins [lmap iterm $slices {mean [list $iterm]}]
-    lappend report [format "Slice pins %.1f ps apart, target %.1f ps" \
-        [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}] $target]
-
     # SRAMs and the leaf buffers of the top's registers
     set srams {}
     set leaves {}
@@ -132,16 +112,62 @@ proc clock_balance::run {slice_latency early sram_lead} {
         }
     }
     set srams [lsort -unique $srams]
+    set before {}
+    dict for {name sinks} $leaves {
+        dict set before $name [mean $sinks]
+    }
+
+    # Target
+    # The latest slice's registers, or the top's registers' median arrival
+    # if that is later: the east strip's trees below their taps come out of
+    # routing later than the tree stage estimates (the loop 25 ps after the
+    # slices at SS in run r15), and nothing here can speed them up.
+    set slices {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::slice_master} {
+            lappend slices [$inst findITerm clk]
+        }
+    }
+    set slices [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $slices]
+    set pins [lmap iterm $slices {mean [list $iterm]}]
+    set weighted {}
+    dict for {name sinks} $leaves {
+        lappend weighted [list [dict get $before $name] [llength $sinks]]
+    }
+    set half [expr {[tcl::mathop::+ {*}[lmap item $weighted {lindex $item 1}]] / 2.0}]
+    set median 0.0
+    set count 0
+    foreach item [lsort -real -index 0 $weighted] {
+        incr count [lindex $item 1]
+        if {$count >= $half} {
+            set median [lindex $item 0]
+            break
+        }
+    }
+    set target [expr {max([tcl::mathfunc::max {*}$pins] + $slice_latency, $median)}]
+    set report [list [format "Target %.1f ps: latest slice registers %.1f ps, median of the top's registers %.1f ps" \
+        $target [expr {[tcl::mathfunc::max {*}$pins] + $slice_latency}] $median]]
+
+    # Slices
+    foreach iterm $slices before_pin $pins {
+        set made [raise [list $iterm] [own_buffers $iterm] [expr {$target - $slice_latency}] 2.0]
+        lappend report [format "%-28s pin %.1f ps, %d swaps, %.1f ps" [[$iterm getInst] getName] $before_pin $made \
+            [mean [list $iterm]]]
+    }
+    set pins [lmap iterm $slices {mean [list $iterm]}]
+    lappend report [format "Slice pins %.1f ps apart" [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+
+    # Leaves and SRAMs
     set swaps 0
     set raised 0
     set late {}
     dict for {name sinks} $leaves {
         set leaf [$block findInst $name]
-        set before [mean $sinks]
-        if {$before > $target + $early} {
-            lappend late [format "%s %.1f ps" $name $before]
+        set mean_before [dict get $before $name]
+        if {$mean_before > $target + $early} {
+            lappend late [format "%s %.1f ps" $name $mean_before]
         }
-        if {$before >= $target - $early} {
+        if {$mean_before >= $target - $early} {
             continue
         }
         set made [raise $sinks [concat [list $leaf] [own_buffers [$leaf findITerm A]]] \
@@ -153,9 +179,9 @@ proc clock_balance::run {slice_latency early sram_lead} {
         $raised [dict size $leaves] $target $swaps [llength $late] [expr {$target + $early}] \
         [expr {[llength $late] ? ": [join [lrange $late 0 9] {, }]" : ""}]]
     foreach iterm $srams {
-        set before [mean [list $iterm]]
+        set sram_before [mean [list $iterm]]
         set made [raise [list $iterm] [own_buffers $iterm] [expr {$target - $sram_lead}] 3.0]
-        lappend report [format "%-28s clock %.1f ps, %d swaps, %.1f ps" [[$iterm getInst] getName] $before $made \
+        lappend report [format "%-28s clock %.1f ps, %d swaps, %.1f ps" [[$iterm getInst] getName] $sram_before $made \
             [mean [list $iterm]]]
     }
     return [join $report "\n"]

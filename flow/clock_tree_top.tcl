@@ -236,7 +236,11 @@ foreach inst [$block getInsts] {
 # so the taps of all clocks agree at every corner. The registers of each
 # eighth hang on its tap, the tree builder builds the tree below each tap,
 # and the padding below balances the taps. A subtree with no registers is
-# left out.
+# left out. Registers in the channels within half a repeater distance of the
+# strip count as east strip registers: left on their gate's tree, those of
+# run r15 hung on leaf nets of 70 um from the strip (a clock slew of 116 ps
+# at TT against 60) and came 52 ps early against their east strip scan
+# neighbours (hold -2.3 ps at FF).
 set west_edge [expr {[[[$block findInst u_slice0] getBBox] xMin] / double($dbu)}]
 set east_edge [expr {[[[$block findInst u_slice0] getBBox] xMax] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
@@ -349,7 +353,7 @@ foreach root $tree_roots {
     set sinks {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]
-                && [lindex [pin_center $iterm] 0] > $east_edge} {
+                && [lindex [pin_center $iterm] 0] > $east_edge - $clock_repeater_distance / 2.0} {
             lappend sinks $iterm
         }
     }

@@ -117,6 +117,50 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
 }
 
+# Slew at SS
+# The driver of every net with a pin over its slew limit moves to SLVT,
+# which drives harder on the same footprint, if the hold paths through it
+# keep eco_hold_margin at FF. Run r15 had one long net from the east strip
+# to three slices' pins at 337 ps against 320 after routing, driven by an
+# LVT buffer.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set slew_report [sta::redirect_string_end]
+set drivers {}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {$inst ne "NULL" && [llength [flavour $inst]] > 0} {
+            dict set drivers [$inst getName] $inst
+        }
+    }
+}
+set faster 0
+dict for {name inst} $drivers {
+    set tag [lindex [flavour $inst] 1]
+    if {$tag eq "SL" || ![swap $inst SL]} {
+        continue
+    }
+    set hold 1e30
+    foreach path [find_timing_paths -through [get_pins -of_objects [sta::find_instance $name] -filter "direction == output"] \
+            -path_delay min -corner FF -group_path_count 1] {
+        set hold [expr {min($hold, [get_property $path slack])}]
+    }
+    if {$hold < $eco_hold_margin} {
+        swap $inst $tag
+    } else {
+        incr faster
+    }
+}
+puts "Slew: [dict size $drivers] drivers of nets over the limit, $faster moved to SLVT"
+
 # Candidates for the hold repair of inputs in the shift mode
 # The shift mode times every input from the mean clock arrival of all the
 # registers, which scan_clk then clocks through both clock muxes, so the
