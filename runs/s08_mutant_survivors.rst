@@ -86,8 +86,12 @@ Each proof is a SymbiYosys harness (``abc pdr``, multiclock) around the RTL
 modules of the logic involved, unchanged, with a power-up reset of 10 to 12
 dsp cycles and every other input free in every cycle. The harnesses are in
 ``tests/formal/``, and ``tests/formal/run.sh`` runs the three proofs and the
-four variants below that must fail (run f01, about 20 minutes on a loaded
-machine: the proofs passed and the variants failed). A few lines are copied from the RTL where the module
+four variants below that must fail. In run f01 the proofs passed and the
+variants failed (about 20 minutes on a loaded machine). The variants were
+then folded into the proofs' harnesses as defines (``SANITY``, ``STRETCH``,
+``TAPS3``, ``UNMUTATED``), and run f02 ran the four variants (each failed on
+its assertion), proof B and C, proof A and the unmutated TAPS = 3 check (which
+passed) again. A few lines are copied from the RTL where the module
 that holds them is too large to include or holds the mutant (the slice's
 boundary registers, the SRAM wrapper's register, the capture controller's
 memory enables), and each copy names its source.

@@ -16,6 +16,9 @@ module proof_sram (
     input wire [255:0] cap_data,
     input wire [63:0] macro_word,
     input wire [191:0] other_words
+`ifdef STRETCH
+    , input wire       skip_now
+`endif
 );
   reg [1:0] phase;
   reg [5:0] startup = 0;
@@ -24,7 +27,18 @@ module proof_sram (
     if (startup != 6'd63) startup <= startup + 6'd1;
   end
   wire dsp_clk = ~phase[0];
+`ifdef STRETCH
+  // Out of the specification: one cfg_clk cycle may last three dsp_clk cycles
+  reg cfg_level = 0, skipped = 0;
+  always @($global_clock)
+    if (phase[0]) begin
+      if (skip_now && !skipped && startup == 6'd63) skipped <= 1'b1;
+      else cfg_level <= ~cfg_level;
+    end
+  wire cfg_clk = cfg_level;
+`else
   wire cfg_clk = ~phase[1];
+`endif
   always @* if (startup < 6'd40) assume (!dsp_rst_n && !cfg_rst_n);
 
   wire dsp_reset, cfg_reset;
@@ -110,7 +124,12 @@ module proof_sram (
     read_pending <= chip_enable & ~write_enable;
     if (read_pending)
       held_a <= macro_data;
+`ifdef SANITY
+    // read_pending stuck at 0 in place of the mutant: must fail
+    if (1'b0) held_b <= macro_data;
+`else
     held_b <= macro_data;
+`endif
   end
   assign word_a = held_a;
   assign word_b = held_b;

@@ -68,15 +68,23 @@ module proof_taps (
     end
   end
 
+`ifdef TAPS3
+  wire [239:0] taps_a, taps_b;
+  walnut_slice_taps #(.TAPS(3)) u_taps_a (
+`else
   wire [159:0] taps_a, taps_b;
-  walnut_slice_taps u_taps_a (.clk(slice_clk), .rst_n(reset_n), .tap_data(tap_data_q), .tap_index(tap_index_q),
+  walnut_slice_taps u_taps_a (
+`endif
+    .clk(slice_clk), .rst_n(reset_n), .tap_data(tap_data_q), .tap_index(tap_index_q),
       .tap_load(tap_load_q), .tap_commit(tap_commit_q), .taps(taps_a));
   walnut_slice_taps_mutant u_taps_b (.clk(slice_clk), .rst_n(reset_n), .tap_data(tap_data_q), .tap_index(tap_index_q),
       .tap_load(tap_load_q), .tap_commit(tap_commit_q), .taps(taps_b));
 
   always @* if (startup == 6'd63) begin
     assert (taps_a == taps_b);
+`ifndef TAPS3
     assert (!grad_index[1] && !grad_index_q[1]);
+`endif
   end
 endmodule
 
@@ -89,21 +97,45 @@ module walnut_slice_taps_mutant (
     input  wire [1:0]   tap_index,
     input  wire         tap_load,
     input  wire         tap_commit,
+`ifdef TAPS3
+    output reg  [239:0] taps
+`else
     output reg  [159:0] taps
+`endif
 );
   localparam [79:0]  UNITY = {10'd0, 10'd256, 50'd0, 10'd256};
+`ifdef TAPS3
+  localparam [239:0] IDENTITY = {{160{1'b0}}, UNITY} << 80;
+  reg [79:0] value0, value1, value2;
+  always @(posedge clk) begin
+    if (!rst_n) value2 <= IDENTITY[239:160];
+    else if (tap_load && tap_index == 2'd2) value2 <= tap_data;
+  end
+`else
   localparam [159:0] IDENTITY = {{80{1'b0}}, UNITY} << 80;
   reg [79:0] value0, value1;
+`endif
   always @(posedge clk) begin
     if (!rst_n) value0 <= IDENTITY[79:0];
     else if (tap_load && tap_index == 2'd0) value0 <= tap_data;
   end
   always @(posedge clk) begin
     if (!rst_n) value1 <= IDENTITY[159:80];
+`ifdef SANITY
+    // the index-1 register loaded at the load of index 0: must fail
+    else if (tap_load && tap_index == 2'd0) value1 <= tap_data;
+`elsif UNMUTATED
+    else if (tap_load && tap_index == 2'd1) value1 <= tap_data;
+`else
     else if (!(tap_load && tap_index == 2'd1)) value1 <= tap_data;
+`endif
   end
   always @(posedge clk) begin
     if (!rst_n) taps <= IDENTITY;
+`ifdef TAPS3
+    else if (tap_commit) taps <= {value2, value1, value0};
+`else
     else if (tap_commit) taps <= {value1, value0};
+`endif
   end
 endmodule

@@ -9,12 +9,12 @@ smtbmc yices
 [script]
 read_verilog -sv -formal cells.v
 read_verilog -sv walnut_reset_sync.v walnut_clock_gate.v walnut_rx_sequencer.v walnut_rx_crossing.v walnut_rx_axi.v walnut_sram.v walnut_rx_capture.v
-read_verilog -sv -formal sanity_sram.sv
+read_verilog -sv -formal -DSANITY proof_sram.sv
 prep -top proof_sram
 
 [files]
 cells.v
-sanity_sram.sv
+proof_sram.sv
 ../../rtl/walnut_reset_sync.v
 ../../rtl/walnut_clock_gate.v
 ../../rtl/walnut_rx_sequencer.v

@@ -9,7 +9,7 @@ smtbmc yices
 [script]
 read_verilog -sv -formal cells.v
 read_verilog -sv -I. walnut_reset_sync.v walnut_clock_gate.v walnut_rx_sequencer.v walnut_rx_tap_engine.v walnut_slice_taps.v
-read_verilog -sv -formal sanity_taps.sv
+read_verilog -sv -formal -DSANITY proof_taps.sv
 prep -top proof_taps
 flatten
 connect -set u_engine.rounded broadcast_bits
@@ -23,7 +23,7 @@ stat
 
 [files]
 cells.v
-sanity_taps.sv
+proof_taps.sv
 ../../rtl/walnut_config.vh
 ../../rtl/walnut_reset_sync.v
 ../../rtl/walnut_clock_gate.v

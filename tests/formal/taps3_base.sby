@@ -9,7 +9,7 @@ smtbmc yices
 [script]
 read_verilog -sv -formal cells.v
 read_verilog -sv -I. -DTAPS3 walnut_reset_sync.v walnut_clock_gate.v walnut_rx_sequencer.v walnut_rx_tap_engine.v walnut_slice_taps.v
-read_verilog -sv -formal base_taps3.sv
+read_verilog -sv -formal -DTAPS3 -DUNMUTATED proof_taps.sv
 prep -top proof_taps
 flatten
 connect -set u_engine.rounded broadcast_bits
@@ -23,7 +23,7 @@ stat
 
 [files]
 cells.v
-taps3/base_taps3.sv
+proof_taps.sv
 taps3/walnut_config.vh
 ../../rtl/walnut_reset_sync.v
 ../../rtl/walnut_clock_gate.v
