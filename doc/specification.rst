@@ -397,8 +397,9 @@ spine midway between the SRAMs and the core's east edge, with a repeater at
 most every 60 um. From the spine's middle a binary tree of three levels runs
 up and down the spine to a tap at the middle of each eighth of the core's
 height, so every tap is the same number of stages and the same wire length
-from its gate, at every corner. The registers of each eighth hang on their
-clock's tap, and the tree builder builds the tree below each tap. Each SRAM
+from its gate, at every corner. The registers of each eighth, with those in
+the channels within 30 um of the strip, hang on their clock's tap, and the
+tree builder builds the tree below each tap. Each SRAM
 gets a buffer beside its clock pin, fed from the capture spine one stage
 above the tap of its eighth, so that it sees the edge ahead of the registers
 that write it, which pays part of its 50 ps hold time. West strip registers
@@ -412,7 +413,9 @@ latest of the branches and of the slices' registers, which see their pin's
 arrival plus the slice's own latency at that corner. Each SRAM is padded to
 40 ps ahead of the target in the same way. On the extracted routed database,
 a part that comes early at SS is slowed by moving the buffers that only it
-uses to a slower Vt, which keeps placement and routing as they are.
+uses to a slower Vt, which keeps placement and routing as they are. Its
+target there is the later of the slices' registers and the median arrival of
+the top's registers.
 
 Port timing counts from the mean clock arrival at the block's registers, so
 the budgets of the ports assume that the neighbouring blocks' registers are

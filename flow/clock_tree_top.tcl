@@ -365,6 +365,19 @@ foreach root $tree_roots {
     dict set east_taps $region $taps
     puts [format "%-28s %d registers on %d east strip taps" $region [llength $sinks] [dict size $taps]]
 }
+
+# A root whose registers all went to the strip is left to its trunk.
+set roots {}
+foreach root $tree_roots {
+    set sinks 0
+    foreach iterm [[$block findNet $root] getITerms] {
+        incr sinks [expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]}]
+    }
+    if {$sinks > 0} {
+        lappend roots $root
+    }
+}
+set tree_roots $roots
 dict for {region taps} $east_taps {
     dict for {index net} $taps {
         lappend tree_roots [$net getName]
@@ -494,7 +507,10 @@ proc pad_branch {start sinks targets} {
     return [list $count {*}[dict values $means]]
 }
 
-set branches [list always_on $always_on_start cfg $cfg_start]
+set branches [list always_on $always_on_start]
+if {$cfg_start ne ""} {
+    lappend branches cfg $cfg_start
+}
 foreach gate $gates {
     if {![string match u_gate_slice* [$gate getName]]} {
         set start [lindex [lsearch -all -inline -not [lmap iterm [[output_net $gate] getITerms] {
