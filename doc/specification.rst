@@ -402,9 +402,10 @@ the channels within 30 um of the strip, hang on their clock's tap, and the
 tree builder builds the tree below each tap. Each SRAM
 gets a buffer beside its clock pin, fed from the capture spine one stage
 above the tap of its eighth, so that it sees the edge ahead of the registers
-that write it, which pays part of its 50 ps hold time. West strip registers
-whose leaf buffers the tree builder left on long wires get a trunk of their
-own down the west strip.
+that write it, which pays part of its 50 ps hold time. The west strip
+registers get the same structure along a spine in the middle of that strip,
+and only the registers in the channels are left to the tree builder's trees
+from their gates.
 
 Every slice pin, branch and east strip tap is then padded with buffers ahead
 of it until its mean arrival comes within half a buffer of the target at SS

@@ -121,6 +121,7 @@ foreach inst [$block getInsts] {
 }
 set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
 set gate_x [expr {$anchor_x + 3.0}]
+set enables {}
 foreach gate $gates {
     if {[[$gate findITerm CLK] getNet] ne $dsp_root} {
         error "[$gate getName] is not clocked by the dsp root"
@@ -132,6 +133,7 @@ foreach gate $gates {
         error "no enable register found for [$gate getName]"
     }
     move_to $enable $gate_x [expr {$anchor_y - 2 * $row}]
+    lappend enables [$enable getName]
     set gate_x [expr {$gate_x + 1.5}]
 }
 
@@ -240,7 +242,9 @@ foreach inst [$block getInsts] {
 # strip count as east strip registers: left on their gate's tree, those of
 # run r15 hung on leaf nets of 70 um from the strip (a clock slew of 116 ps
 # at TT against 60) and came 52 ps early against their east strip scan
-# neighbours (hold -2.3 ps at FF).
+# neighbours (hold -2.3 ps at FF). The west strip gets the same structure
+# along a spine of its own: left to the builder, its registers were grouped
+# into leaf nets up to 280 um long in the 8 um strip (run r16).
 set west_edge [expr {[[[$block findInst u_slice0] getBBox] xMin] / double($dbu)}]
 set east_edge [expr {[[[$block findInst u_slice0] getBBox] xMax] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
@@ -251,7 +255,8 @@ foreach inst [$block getInsts] {
         set srams_east [expr {max($srams_east, [[$inst getBBox] xMax] / double($dbu))}]
     }
 }
-set spine_x [expr {($srams_east + [$core xMax] / double($dbu)) / 2.0}]
+set east_spine_x [expr {($srams_east + [$core xMax] / double($dbu)) / 2.0}]
+set west_spine_x [expr {([$core xMin] / double($dbu) + $west_edge) / 2.0}]
 set spine_levels 3
 set spine_taps [expr {2 ** $spine_levels}]
 
@@ -336,7 +341,7 @@ proc east_tree {name net sinks} {
 }
 
 proc is_east_trunk {iterm} {
-    return [string match *_east_trunk_0 [[$iterm getInst] getName]]
+    return [regexp {_(east|west)_trunk_0$} [[$iterm getInst] getName]]
 }
 
 # Trees
@@ -350,20 +355,28 @@ set east_taps {}
 set east_feeds {}
 foreach root $tree_roots {
     set net [$block findNet $root]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]
-                && [lindex [pin_center $iterm] 0] > $east_edge - $clock_repeater_distance / 2.0} {
-            lappend sinks $iterm
-        }
-    }
-    if {[llength $sinks] == 0} {
-        continue
-    }
     set region [string map {dsp_root_clk always_on cfg_root_clk cfg _clk ""} $root]
-    set taps [east_tree ${region}_east $net $sinks]
-    dict set east_taps $region $taps
-    puts [format "%-28s %d registers on %d east strip taps" $region [llength $sinks] [dict size $taps]]
+    foreach side {east west} {
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]
+                    || [lsearch -exact $enables [[$iterm getInst] getName]] >= 0} {
+                continue
+            }
+            set x [lindex [pin_center $iterm] 0]
+            if {($side eq "east" && $x > $east_edge - $clock_repeater_distance / 2.0)
+                    || ($side eq "west" && $x < $west_edge)} {
+                lappend sinks $iterm
+            }
+        }
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set spine_x [set ${side}_spine_x]
+        set taps [east_tree ${region}_$side $net $sinks]
+        dict set east_taps ${region}_$side $taps
+        puts [format "%-28s %d registers on %d %s strip taps" $region [llength $sinks] [dict size $taps] $side]
+    }
 }
 
 # A root whose registers all went to the strip is left to its trunk.
@@ -427,7 +440,7 @@ set cfg_start [lindex [lsearch -all -inline -not [lmap iterm [[output_net [$cfg_
 # of run r10, an SRAM came 4 ps after the slices' registers at SS and 65 ps
 # after them at FF, where the hold time of its inputs is 50 ps. Fed from the
 # tap itself in a trial, they came only 10 to 29 ps ahead at SS.)
-set capture_taps [dict get $east_taps capture]
+set capture_taps [dict get $east_taps capture_east]
 set sram_index 0
 dict for {name root_name} $sram_pins {
     set iterm [[$block findInst $name] findITerm clk]
@@ -639,6 +652,9 @@ proc split_strips {name start} {
     set feed_x [expr {$feed_x + 1.0}]
     set groups {}
     foreach leaf $leaves {
+        if {[$leaf findITerm A] eq "NULL"} {
+            continue
+        }
         lassign [sink_centre $leaf] x y
         set half [expr {$y > $::anchor_y ? "north" : "south"}]
         set driver_x [lindex [pin_center [[[$leaf findITerm A] getNet] getFirstOutput]] 0]
@@ -667,11 +683,11 @@ foreach {name start} $branches {
     }
 }
 
-# Each east strip tap is a branch of its own, padded from its last buffer.
-dict for {region taps} $east_taps {
+# Each strip tap is a branch of its own, padded from its last buffer.
+dict for {key taps} $east_taps {
     dict for {index net} $taps {
         set driver [[$net getFirstOutput] getInst]
-        lappend split ${region}_east_$index [$driver getName] [$driver findITerm A]
+        lappend split ${key}_$index [$driver getName] [$driver findITerm A]
     }
 }
 
