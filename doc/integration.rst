@@ -33,24 +33,26 @@ Every port budget counts from the mean clock arrival at the block's own
 registers, not from the clock port. The figures therefore hold only if the
 neighbouring registers (the ADC demultiplexer, the copies above and below,
 the FEC decoder and the AXI fabric) are clocked at the same insertion delay
-as this block's registers. The budgeted insertion delay is about 550 ps at the
-slow corner. Sign-off reads the mean clock arrival at the registers that it
-times, from which the budgets count, as 299, 231 and 195 ps for dsp_clk and
-302, 238 and 204 ps for cfg_clk at SS, TT and FF (run r11).
+as this block's registers. Sign-off reads the mean clock arrival at the
+registers that it times, from which the budgets count, as 299, 231 and
+195 ps for dsp_clk and 302, 238 and 204 ps for cfg_clk at SS, TT and FF on
+the last signed-off layout (run r13). The present flow builds a deeper tree
+(run r15, not signed off): 381, 296 and 251 ps for dsp_clk and 378, 296 and
+253 ps for cfg_clk.
 
-The signed-off top (run r11) clocks its registers at these latencies from
-the dsp_clk port at SS, in flat timing of both levels:
+The two layouts clock their registers at these latencies from the dsp_clk
+port, in flat timing of both levels (ps):
 
-============ ===============
-region       latest arrival
-============ ===============
-always-on    352 ps
-io           350 ps
-loop         346 ps
-capture      346 ps
-slice 0 to 3 331 to 332 ps
-cfg_clk      328 ps
-============ ===============
+============ ============= ============= ============= =============
+region       r13 SS mean   r13 SS latest r15 SS mean   r15 SS latest
+============ ============= ============= ============= =============
+always-on    320           352           383           412
+io           324           350           394           428
+loop         320           346           414           425
+capture      327           346           409           420
+slice 0 to 3 322 to 323    331 to 332    388           396 to 397
+cfg_clk      324           328           403           415
+============ ============= ============= ============= =============
 
 ====================== ============= ===================
 interface              side          budget

@@ -3,8 +3,9 @@ Runs
 
 Every run that decided something, newest last. Flow runs are at the slow
 corner (SS) with estimated parasitics, 5% derates and 28 ps of setup
-uncertainty, with ideal clocks until the clock tree is built. Hold, overflow
-and DRC stay empty until routing. Cells are after synthesis. Area is the
+uncertainty, with ideal clocks until the clock tree is built. A run that
+reached sign-off shows sign-off's slacks instead, on extracted parasitics.
+Hold, overflow and DRC stay empty until routing. Cells are after synthesis. Area is the
 slice's core or the top's die.
 
 .. csv-table::
@@ -28,13 +29,22 @@ slice's core or the top's die.
    r06, slice, 25ec9da, "final, GDS; sign-off partial", -2.7, -5.0, +1.7 (FF), 0, 0, "47,518", "10,873", First routed slice
    s07, slice, fe25dcf, "sign-off: bench, coverage, mutants", --, --, --, --, --, --, --, Line and branch coverage
    s07, top, fe25dcf, "sign-off: bench, coverage, mutants", --, --, --, --, --, --, --, Line and branch coverage
-   r07, slice, 45560b1, "final, GDS; SIGNOFF PASS", +30.8, 0, +4.6 (FF), 0, 0, "47,518", "10,873", Slice signed off
+   r07, slice, 45560b1, "final, GDS; SIGNOFF PASS", +30.8, 0, +3.5 (FF), 0, 0, "47,518", "10,873", Slice signed off
    r08, top, 109c124, "final, GDS; sign-off fail", -24.8, -53.6, -10.6 (FF), 0, 0, "13,703", "67,792", First top clock tree and routing
    r09, top, 68f96d2, "final, GDS; sign-off fail", -54.4, -132.6, -13.0 (FF), 0, 0, "13,703", "67,792", Top rebuilt against corrected slice views
    r10, top, e0aa8ed, "final, GDS; sign-off partial (ir, slack, electrical, clocks)", +21.6, 0, -5.6 (FF), 0, --, "13,695", "67,792", "Top power grid, clock trunks and hold closure"
    r11, top, fd3d1c5, "final, GDS; SIGNOFF PASS", +13.0, 0, +3.2 (FF), 0, 0, "13,695", "67,792", "Top power grid, clock trunks and hold closure"
    r12, top, "fd3d1c5 and a trial change, not committed", "final; sign-off partial (slack, electrical)", +25.3, --, -20.5 (FF), 0, --, "13,695", "67,792", "Top power grid, clock trunks and hold closure"
-   x02, slice, "cc54609 and the x02 change", "scan flush, polarity from the stitch record", --, --, --, --, --, --, --, Scan polarity from the stitch record
-   x02, top, "cc54609 and the x02 change", "scan flush, polarity from the stitch record", --, --, --, --, --, --, --, Scan polarity from the stitch record
+   x02, slice, d2141e7, "scan flush, polarity from the stitch record", --, --, --, --, --, --, --, Scan polarity from the stitch record
+   x02, top, d2141e7, "scan flush, polarity from the stitch record", --, --, --, --, --, --, --, Scan polarity from the stitch record
    s08a, top, cc54609, "sign-off: mutants", --, --, --, --, --, --, --, Mutant survivors
    s08b, slice, cc54609, "sign-off: mutants", --, --, --, --, --, --, --, Mutant survivors
+   f01, "top, slice", 97e326b, "proofs of the mutant survivors", --, --, --, --, --, --, --, Mutant survivors
+   r13, slice, cc54609, "clean make signoff; SIGNOFF PASS", +30.8, 0, +3.5 (FF), 0, 0, "47,518", "10,873", "Clean sign-off runs, east strip tree and hold causes"
+   r13, top, cc54609, "clean make signoff; SIGNOFF PASS", +13.0, 0, +3.2 (FF), 0, 0, "13,695", "67,792", "Clean sign-off runs, east strip tree and hold causes"
+   r14, top, 55b8448, "trial from r11's placement, final; sign-off slack only", +21.8, 0, +0.8 (FF), 0, --, "13,695", "67,792", "Clean sign-off runs, east strip tree and hold causes"
+   r15, slice, cd4f731, "clean make signoff; SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Clean sign-off runs, east strip tree and hold causes"
+   r15, top, cd4f731, "clean make signoff; SIGNOFF FAIL (slack, clocks, electrical)", +19.8, 0, -2.3 (FF), 0, 0, "13,695", "67,792", "Clean sign-off runs, east strip tree and hold causes"
+   f02, "top, slice", b53cd84, "proofs of the mutant survivors, variants as defines", --, --, --, --, --, --, --, Mutant survivors
+   r16, top, 1f87393, "trial from r15's placement, global route; stopped in detailed routing", +14.8, 0, +14.1 (FF), 0, --, "13,695", "67,792", "Clean sign-off runs, east strip tree and hold causes"
+   r17, top, 6989446, "trial from r15's placement, final; sign-off slack, clocks, electrical", +26.2, 0, -0.2 (FF), 0, --, "13,695", "67,792", "Clean sign-off runs, east strip tree and hold causes"

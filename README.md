@@ -8,44 +8,55 @@ slices and decodes the precoded duobinary, and delivers 32 bits. It is built
 as a top, `walnut_rx`, over four copies of one hardened partition,
 `walnut_slice`, with four 256x64 capture SRAMs and AXI4-Lite registers.
 
-<img src="runs/r11_walnut_rx_final.png" width="260" alt="walnut_rx routed, run r11">
+<img src="runs/r15_walnut_rx_final.png" width="260" alt="walnut_rx routed, run r15">
 
-*walnut_rx routed (run r11): the four slices in a column, slice 0 at the
+*walnut_rx routed (run r15): the four slices in a column, slice 0 at the
 south, and the SRAMs and the top's logic in the east strip.*
 
 ## Status
 
-Both levels are **signed off**: `signoff run signoff/walnut_slice.toml` gives
-SIGNOFF PASS on the layout of run r07, and `signoff run
-signoff/walnut_rx.toml` gives SIGNOFF PASS on the layout of run r11, whose
-figures are recorded in `runs/signoff.csv`. Every own check of the project
-passes on those layouts (`targets/own_checks.sh`), and `signoff/pending` is
-empty. RTL freeze is declared at commit 28284b6 in the Walnut-RX
-specification (RTL freeze). `make signoff`, which rebuilds both levels from a
-clean checkout before it signs off, has not been run in one piece; its parts
-were run one by one on these layouts.
+The design is **not signed off at the current commit**. Two clean runs of
+`make signoff` (fresh checkout, empty `build/`) were made:
+
+- Run r13, at commit cc54609, gave SIGNOFF PASS at walnut_slice and at
+  walnut_rx, and every own check passed (`OWN CHECKS PASS`). Its layouts are
+  exactly those of runs r07 and r11.
+- Run r15, at commit cd4f731, with the east strip clock structure, the
+  shift-mode sessions and the ECO changes of the record "Clean sign-off runs,
+  east strip tree and hold causes", gave SIGNOFF PASS at walnut_slice and
+  SIGNOFF FAIL at walnut_rx: hold -2.3 ps at FF on two scan paths, a clock
+  slew of 116 ps at TT against 60 ps at 27 registers, and one data net at
+  355 ps against 320 ps. The causes and their fixes (commit 7d6aa04) are in
+  that record, and the misses stand in `signoff/pending`.
+- Trials of the fixes on r15's placed top: r17, at commit 6989446 (the
+  current flow), passed the clocks check and left hold -0.2 ps at FF on one
+  AXI input in the shift mode and one net at 325 ps of slew; the other
+  checks were not run on it. It is not a clean run.
+
+The figures below are those of r13 (the last layout signed off) and of r15
+(the last clean run of the flow as it now stands, less the fixes since).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (sustained workload) | 32 bits per cycle | 32.00 | s05, r07 and r11 sign-off |
+| throughput (sustained workload) | 32 bits per cycle | 32.00 | r13 and r15 sign-off |
 | latency, adc_data to dec_data | fixed, 11 cycles | 11, checked in every bench run | s05 |
-| mutants caught | 85% of all, 70% of control | slice 29 of 30 (control 19 of 20), top 29 of 30 (19 of 20) | s07 |
+| mutants caught | 85% of all, 70% of control | slice 29 of 30 (control 19 of 20), top 29 of 30 (19 of 20); the survivors are unreachable at the top's ports (proofs) | s08, f01 |
 | line and branch coverage | 90% | slice 100% and 100%, top 99.4% and 99.3% | s07 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +30.8 ps at SS, hold +3.5 ps at FF, 0 DRC) | r07 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +13.0 ps at SS, hold +3.2 ps at FF, 0 DRC) | r11 |
-| flat timing, both levels | no violation | setup +13.0 ps at SS, hold +3.1 ps at FF, func and shift | r11 |
-| dsp_clk insertion delay | at most 595 ps | 351.6 ps (flat, SS) | r11 |
-| skew in a slice, block-wide | 80 ps, 100 ps | 16.6 ps, 61.5 ps (flat, SS) | r11 |
-| slice clock pins | within 20 ps | 1.2 ps (flat, SS) | r11 |
-| cfg_clk insertion, skew, skew to dsp_clk at crossings | 595, 100, 100 ps | 328.2 ps, 8.3 ps, 33.1 ps (flat, SS) | r11 |
-| clock-gate enables at SS and FF | no violation | met, +93.7 ps setup at SS and +391.5 ps hold at FF (flat) | r11 |
-| idle power, all regional gates closed | at most 15% of full load | 2.1% (3.03 of 142.48 mW, zero-delay activity of the final netlists, TT, SRAMs apart; an estimate) | r11 |
-| slice utilization | 62% | 67.9% after routing (62.3% at floorplan) | r07 |
-| channels between slices | at most 12 um | 10.02 um | r11 |
-| SLVT share | at most 32% per level | slice 5.9%, top 2.3% | r07, r11 |
-| static IR drop | 3% per rail, 2.5% top and 0.5% slice | slice 0.29% and 0.26%, top 2.25% and 2.09%, sum 2.53% and 2.35% (VDD, VSS) | r07, r11 |
-| slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r05 |
-| top size | 13,000 cells planned | 13,695 after synthesis | r11 |
+| slice sign-off | SIGNOFF PASS | r13: PASS (setup +30.8 ps at SS, hold +3.5 ps at FF); r15: PASS (+31.4 ps, +5.1 ps) | r13, r15 |
+| top sign-off | SIGNOFF PASS | r13: PASS (setup +13.0 ps, hold +3.2 ps); r15: FAIL (setup +19.8 ps, hold -2.3 ps, slews) | r13, r15 |
+| flat timing, both levels | no violation | r13: setup +13.0 ps at SS, hold +3.1 ps at FF, func and shift | r13 |
+| dsp_clk insertion delay | at most 595 ps | r13: 351.6 ps; r15: 428.4 ps (flat, SS) | r13, r15 |
+| skew in a slice, block-wide | 80 ps, 100 ps | r13: 16.6 ps, 61.5 ps; r15: 16.2 ps, 81.4 ps (flat, SS) | r13, r15 |
+| slice clock pins | within 20 ps | r13: 1.2 ps; r15: 0.5 ps (flat, SS) | r13, r15 |
+| cfg_clk insertion, skew, skew to dsp_clk at crossings | 595, 100, 100 ps | r13: 328.2, 8.3, 33.1 ps; r15: 414.6, 16.3, 59.1 ps (flat, SS) | r13, r15 |
+| idle power, all regional gates closed | at most 15% of full load | r13: 2.1% (3.03 of 142.48 mW, zero-delay activity of the final netlists, TT, SRAMs apart; an estimate) | r13 |
+| slice utilization | 62% | 67.9% after routing (62.3% at floorplan) | r13 |
+| channels between slices | at most 12 um | 10.02 um | r13 |
+| SLVT share | at most 32% per level | slice 5.9%, top 2.3% | r13 |
+| static IR drop | 3% per rail, 2.5% top and 0.5% slice | slice 0.29% and 0.26%, top 2.25% and 2.09%, sum 2.53% and 2.35% (VDD, VSS) | r13 |
+| outline | 11,380 um2 slice, 67,800 um2 top | 11,371 um2 and 67,791 um2 | r13, r15 |
+| slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r13 |
+| top size | 13,000 cells planned | 13,695 after synthesis | r13 |
 
 Run records and the table of runs are in `runs/`. The documents are in
 `doc/`: the Walnut-RX specification (function, arithmetic, clocking,
@@ -54,47 +65,36 @@ outcomes), the Design review of the plan, and the Integration notes.
 
 ## Open items and known weaknesses
 
-- `make signoff` (clean rebuild of both levels, sign-off at each, own checks)
-  has not been run end to end in one piece. The slice's layout is that of
-  run r07 and the top's that of run r11, both built by the committed scripts
-  of their time (the top by commit fd3d1c5).
-- The top's flow times the scan ports against dsp_clk so that shift paths
-  get hold repair, so its own reports keep setup misses on `scan_out`
-  (-78.8 ps after extraction in r11) that sign-off, which times shift at
-  10 ns, does not have.
-- The hold step of the functional ECO stays off at the top: tried on run
-  r09's database with a test of the setup slack at the slowed cells, it left
-  setup misses of up to -397 ps that were not traced. Hold at the top is
-  repaired by the resizer before routing, and the hold of the AXI inputs in
-  the shift mode by the ECO's shift session.
-- The shift ECO session times with the flow's one set of RC values, which
-  read 11.8 ps more hold at FF than sign-off's minimum-RC extraction on the
-  worst AXI path of r11; it repairs to 15 ps to cover that.
-- Late strip trunks: the east io and capture leaves come 15 to 20 ps after
-  the slices' registers (running_reg latest at 351.6 ps in flat timing), and
-  a trial run (r12) saw one east trunk stage of 48 ps at FF after routing,
-  which broke a shift hold path; the trunks are not matched in length.
+- Not signed off at the current commit: r15's three misses at walnut_rx
+  (see Status). The fixes since (commits 7d6aa04, 1f87393 and 6989446) have
+  been tried on r15's placed top only (runs r16 and r17), not through a
+  clean `make signoff`; the next one must show them.
+- The strip structures (every clock over the same trunk and spine to a
+  tap per eighth, east and now west) keep stages and wires equal to the
+  taps, but the trees that the builder makes below the loop's and capture's
+  heaviest taps came out of routing 15 to 25 ps after the slices' registers
+  in r15, and the whole tree was 70 ps deeper than r13's (121 pads against
+  52). The block-wide skew rose from 61.5 ps to 81.4 ps, within 100 ps.
+- The top has about 2,460 hold buffers (r15). Most are set by the input
+  ports' budget (about 1,200 on `adc_data` and `ovl_south_data`, whose
+  minimum input delay is 0 from the mean arrival, with no reconvergence
+  credit) and by scan links between registers on different branches (about
+  980), not by a clock arrival the tree gets wrong.
+- The shift ECO leaves the AXI inputs' hold at FF near zero in the shift
+  mode (+0.8 ps in r14): only cells with 50 ps of functional setup slack
+  may be slowed, and the rest have none.
 - The slice has 47,518 cells against the planned 29,000, even with two taps
   (see the Sizes section of the specification). The sign-off limits of the
   slice give 58,000 as its planned size, twice the specification's figure.
-- The carrier loop's spine path, from the slices' ``perr_data`` into the
-  four-way sum, is the top's critical path, and the loop has no spare stage
-  for an arrival register there.
-- The top needs about 2,600 hold buffers (2,165 after the tree and 469 after
-  global routing in r11), most of them at the SRAMs' inputs (which need
-  about 50 ps of hold) and on the slice outputs.
-- Two mutants survive each level's draw: `grad_index` bit 1 and the
-  `shadow_tap[1]` load condition in the slice, `read_pending` of one SRAM
-  wrapper and the sequencer's `io_enable` in the top. Run s08 shows, with a
-  proof for each, that no input within the interface's rules makes them
-  visible at walnut_rx's ports with two taps, so no test can catch them. The
-  two in the slice would show at the slice's own ports, which only a bench of
-  the slice alone could drive.
-- The stitch records of the current layouts were written before the stitch
-  stage recorded each chain's polarity, so `make scan-slice` and `make
-  scan-top` fail on them ("no polarity field") until both levels are rebuilt
-  from global placement. Run x02 passed both on the final netlists with
-  copies of the records converted by the stitch stage's rule.
+- The carrier loop's spine path, from the slices' `perr_data` into the
+  four-way sum, has +49.6 ps at SS in r13 and +62.2 ps in r15, with no spare
+  stage for an arrival register; its widest stage is a MAJ cell with 155 ps
+  of slew on a 26 fF load, which would be upsized first.
+- The four surviving mutants cannot be seen at walnut_rx's ports with two
+  taps (run s08, proofs in `tests/formal`). A bench of the slice alone could
+  reach the two in the slice; it was not written.
+- The scan simulation has zero delay, so it checks connectivity, clocking and
+  the mode controls, not shift timing.
 
 ## Tools
 
@@ -126,11 +126,16 @@ make final-top                    # walnut_rx to GDS, against the slice's views
 make signoff                      # both levels from clean, signoff at each, then the own checks
 ```
 
-Results go to `build/walnut_slice/` and `build/walnut_rx/`. The top's stages
-from the clock tree on read the routed slice's views, and its last stage is a
-timing ECO of Vt swaps on the routed database: a clock balance and setup
-repair on the functional constraints (`flow/eco.tcl`), then hold of the AXI
-inputs on the shift constraints (`flow/eco_shift.tcl`). After a change of the
+Results go to `build/walnut_slice/` and `build/walnut_rx/`. Each level's
+flow repairs and reports the functional mode, and after the clock tree and
+the final stage a session of its own (`flow/shift.tcl`) repairs the hold of
+the scan paths and reports the shift mode on its own constraints at
+scan_clk. The top's stages from the clock tree on read the routed slice's
+views, and its last stage is a timing ECO of Vt swaps on the routed
+database: a clock balance, setup repair and hold repair on the functional
+constraints (`flow/eco.tcl`), then hold of the AXI inputs on the shift
+constraints (`flow/eco_shift.tcl`). `make signoff` takes about two and a
+half hours on 15 cores. After a change of the
 top's outline or M9 straps, `openroad -exit flow/bumps.tcl` prints the bump
 points for `signoff/walnut_rx.toml`. The reference
 model and its stimulus are rebuilt with `python3 model/gen_cases.py`, which
@@ -151,7 +156,11 @@ fails where its target is missed:
 | IR drop | `ir-targets` | the drops of both levels added per rail, from the two sign-off reports |
 
 A miss of an own check stands in `signoff/pending` under a key without a
-colon. The scan simulation has zero delay, so it checks connectivity,
+colon. Three more scripts serve the run records and are not checks:
+`make worst-paths` lists the ten worst setup paths at SS and hold paths at
+FF of each level and mode, `targets/hold_buffers.tcl` counts the top's hold
+buffers by the endpoints they delay, and `tests/formal/run.sh` runs the
+proofs behind the surviving mutants (about 20 minutes). The scan simulation has zero delay, so it checks connectivity,
 clocking and the mode controls, but not shift timing, capture mode or the
 links between copies.
 
