@@ -37,6 +37,24 @@ detailed_placement
 check_placement -verbose
 
 report_stage cts
+
+# Endpoints of the inputs that the shift mode times from every register
+# (shift_mean_inputs), with their worst functional setup slack, for the
+# shift session's hold repair (flow/shift.tcl), which can't see functional
+# setup
+if {[info exists shift_mean_inputs]} {
+    set ends [open $out_dir/shift_input_ends.txt w]
+    set inputs [get_ports -filter "direction == input" $shift_mean_inputs]
+    set pins [lmap path [find_timing_paths -from $inputs -path_delay min -group_path_count 10000 \
+        -endpoint_path_count 1] {get_property $path endpoint}]
+    foreach pin $pins {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        puts $ends [format "%s %.1f" [get_full_name $pin] [get_property $pin slack_max]]
+    }
+    close $ends
+}
 report_clock_tree $out_dir/reports/cts.txt
 save_stage cts
 check_slvt_share

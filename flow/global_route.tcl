@@ -26,7 +26,11 @@ puts [corner_slacks]
 # The incremental router follows every change, so the overflow reported at
 # the end covers the repair buffers too.
 global_route -start_incremental
-repair_electrical
+if {[info exists route_max_wire_length]} {
+    repair_electrical -max_wire_length $route_max_wire_length
+} else {
+    repair_electrical
+}
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement

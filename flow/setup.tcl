@@ -103,6 +103,6 @@ proc read_shift_constraints {} {
 }
 
 # Slew and capacitance repair with a margin for extraction
-proc repair_electrical {} {
-    repair_design -slew_margin 20 -cap_margin 10
+proc repair_electrical {args} {
+    repair_design -slew_margin 20 -cap_margin 10 {*}$args
 }

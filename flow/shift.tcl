@@ -27,16 +27,34 @@ read_shift_constraints
 puts "Shift mode at $stage: [corner_slacks]"
 
 # Scan path hold
-# Only the scan paths (scan flops' SI pins, the slices' scan inputs and the
-# scan outputs) are repaired. Every other endpoint of the shift mode is also
-# timed in the functional mode, whose setup this session can't see, so their
-# hold checks are set aside during the repair.
+# The scan paths (scan flops' SI pins, the slices' scan inputs and the scan
+# outputs) are repaired. Every other endpoint of the shift mode is also timed
+# in the functional mode, whose setup this session can't see, so their hold
+# checks are set aside during the repair, but for the endpoints of the inputs
+# that the shift mode times from every register (shift_mean_inputs) whose
+# functional setup slack after the tree's repair (flow/cts.tcl) is at least
+# shift_input_setup_floor. Those inputs' functional budgets count from
+# cfg_clk's registers, which the tree clocks later than the mean of all
+# registers, so the shift mode sees less hold on them: trial r17 left
+# -0.2 ps at FF from axi_wdata[9] after the ECO had slowed every cell it
+# could on those paths.
 if {$stage eq "cts"} {
     set scan_ends [get_pins -quiet -hierarchical */SI]
     if {[info exists slice_master]} {
         foreach inst [get_cells -quiet -filter "ref_name == $slice_master" *] {
             set scan_ends [concat $scan_ends [get_pins -quiet [get_full_name $inst]/$scan_in_port*]]
         }
+    }
+    set input_ends 0
+    if {[info exists shift_mean_inputs]} {
+        set file [open $out_dir/shift_input_ends.txt]
+        foreach line [split [read $file] "\n"] {
+            if {[llength $line] == 2 && [lindex $line 1] >= $shift_input_setup_floor} {
+                lappend scan_ends [get_pins [lindex $line 0]]
+                incr input_ends
+            }
+        }
+        close $file
     }
     set scan_names {}
     foreach pin $scan_ends {
@@ -54,8 +72,8 @@ if {$stage eq "cts"} {
     if {[llength $other_outputs]} {
         set_false_path -hold -to [get_ports $other_outputs]
     }
-    puts "Scan path endpoints: [llength $scan_ends] pins and [expr {[llength $outputs] - [llength $other_outputs]}]\
-        outputs, [llength $others] other register pins set aside"
+    puts "Scan path endpoints: [llength $scan_ends] pins ($input_ends of them from shift_mean_inputs) and\
+        [expr {[llength $outputs] - [llength $other_outputs]}] outputs, [llength $others] other register pins set aside"
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
     detailed_placement
     check_placement -verbose

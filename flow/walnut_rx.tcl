@@ -134,9 +134,19 @@ set eco_shift_setup_floor 50.0
 # +7.6 ps of hold at FF where sign-off, with minimum RC at FF, read -4.2 ps
 # (run r11), so it repairs to this margin (ps).
 set eco_shift_hold_margin 15.0
+# The shift session after the tree repairs hold on those inputs' endpoints
+# with hold_margin where their functional setup slack is at least this (ps),
+# which leaves room for the hold buffers' delay at SS.
+set shift_input_setup_floor 150.0
 
 # Global routing
 set route_adjustment 0.25
+# The repair after global routing splits longer nets (um). Trial r17's
+# sign-off read 325 ps of slew at SS against 320 on a two-pin net of 111 um
+# (a BUFx3 into one register), which the estimates read as 19.2 fF of wire
+# and 128 ps and extraction as 39.4 fF and 340 ps; the ECO had already moved
+# the driver to SLVT, and can't resize it without a new route.
+set route_max_wire_length 100
 
 # Timing ECO after routing
 # Vt swaps only, on paths with less than these slacks (ps)
