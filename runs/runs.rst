@@ -48,3 +48,4 @@ slice's core or the top's die.
    f02, "top, slice", b53cd84, "proofs of the mutant survivors, variants as defines", --, --, --, --, --, --, --, Mutant survivors
    r16, top, 1f87393, "trial from r15's placement, global route; stopped in detailed routing", +14.8, 0, +14.1 (FF), 0, --, "13,695", "67,792", "Clean sign-off runs, east strip tree and hold causes"
    r17, top, 6989446, "trial from r15's placement, final; sign-off slack, clocks, electrical", +26.2, 0, -0.2 (FF), 0, --, "13,695", "67,792", "Clean sign-off runs, east strip tree and hold causes"
+   s09, slice, 14ca28a, "sign-off: design, bench, mutants, coverage, gatesim; slice bench added", --, --, --, --, --, --, --, Bench of the slice alone

@@ -172,8 +172,6 @@ which the port takes it serves no read, and in its RUN sequence section that
 the io gate only saves clock power. The interface gives the slice's answer to
 an index without taps (zero).
 
-Not done: a bench of the slice alone, which could drive ``grad_index`` 2 and
-a second load before a commit at the slice's ports and so catch 7 and 102. It
-would be an extra bench in ``signoff/walnut_slice.toml``, which the mutants
-check counts but a release does not. The gate-level simulations and coverage
-were not run again, since nothing they read has changed.
+A bench of the slice alone, which catches 7 and 102, came later (record
+Bench of the slice alone, run s09). The gate-level simulations and coverage
+were not run again here, since nothing they read had changed.

@@ -58,3 +58,11 @@ to_ns = "workload_end_ns"
 what = "unread_input"
 names = ["smp_data[0]", "smp_data[1]", "smp_data[2]", "smp_data[3]", "smp_data[4]", "smp_data[5]", "smp_data[6]", "smp_data[7]", "smp_data[8]", "smp_data[9]", "smp_data[10]", "smp_data[11]", "smp_data[12]", "smp_data[13]", "smp_data[14]", "smp_data[15]", "smp_data[16]", "smp_data[17]", "smp_data[18]", "smp_data[19]", "smp_data[20]", "smp_data[21]", "smp_data[22]", "smp_data[23]"]
 reason = "symbol 2k-2 (bits 23:0 of smp_data) feeds only the third tap, and the block is built with TAPS = 2"
+
+# Bench of the slice alone, for what walnut_rx never drives at the slice's ports
+# (grad_index 2 and 3, a tap_data change between the last load and the commit)
+[[extra_bench]]
+top = "walnut_slice_tb"
+files = ["tb/walnut_slice_tb.sv"]
+inc = ["rtl"]
+plusargs = ["+phase=0", "+phase=24"]
