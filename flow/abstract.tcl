@@ -77,6 +77,31 @@ set_output_delay {*}$outside -min 0 [get_ports $scan_out_port*]
 # since write_timing_model counts that cell into every arc (about 25 ps).
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
+# write_timing_model gives each arc one table, from the latest path, so the
+# model's early clock-to-output is too late for hold at the top. The top's
+# constraints derate the model's early delays to cover the lowest ratio of
+# earliest to latest arrival at an output, written here (flow/cts.tcl
+# checks it).
+if {$stage ne "placed"} {
+    set lowest 1.0
+    foreach port [get_ports -filter "direction == output" *] {
+        set paths [find_timing_paths -to $port -path_delay min -group_path_count 1]
+        if {[llength $paths] == 0} {
+            continue
+        }
+        set early [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+        set paths [find_timing_paths -to $port -path_delay max -group_path_count 1]
+        set late [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+        if {$late > 0 && $early / $late < $lowest} {
+            set lowest [expr {$early / $late}]
+            set lowest_port [get_full_name $port]
+        }
+    }
+    set ratio [open $view_dir/early_ratio_$corner.txt w]
+    puts $ratio [format "%.4f %s" $lowest $lowest_port]
+    close $ratio
+}
+
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
