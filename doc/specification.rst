@@ -423,6 +423,17 @@ the budgets of the ports assume that the neighbouring blocks' registers are
 clocked at the same insertion delay. The integration notes state that latency
 for each corner.
 
+The top is timed against the slice's timing views, which give each arc from
+the clock pin one delay, that of the latest path. A slice's earliest
+clock-to-output is down to 0.85 of it (0.851 at SS, 0.860 at TT and 0.864 at
+FF on the routed slice), so the top's constraints derate the views' early
+delays to 0.80 in place of the block-wide 0.95, and the hold of every path
+from a slice into the top is checked against its earliest launch. The
+abstract step writes the lowest ratio at each corner, and the top's tree step
+stops if the derate does not cover it with the 5% of on-chip variation.
+Flat timing of both netlists reads the slices' own cells and needs no such
+allowance.
+
 RUN sequence and regional gates
 -------------------------------
 

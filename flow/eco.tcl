@@ -164,9 +164,9 @@ puts "Slew: [dict size $drivers] drivers of nets over the limit, $faster moved t
 # Candidates for the hold repair of inputs in the shift mode
 # The shift mode times every input from the mean clock arrival of all the
 # registers, which scan_clk then clocks through both clock muxes, so the
-# inputs that the functional constraints time from cfg_clk's registers
-# (shift_mean_inputs) see another clock skew there (run r11 missed hold by
-# 4.2 ps at FF from axi_araddr[5] in the shift mode only). That repair runs
+# data inputs (shift_mean_inputs) see another clock skew there (run r11
+# missed hold by 4.2 ps at FF from axi_araddr[5] in the shift mode only,
+# trial t7 by 4.2 ps from adc_data[99] in flat timing). That repair runs
 # on the shift constraints in a session of its own (flow/eco_shift.tcl),
 # which can't see functional setup, so this session lists the cells on those
 # inputs' paths whose worst functional setup path at SS keeps at least

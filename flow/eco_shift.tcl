@@ -2,9 +2,10 @@
 #
 # The shift mode times every input from the mean clock arrival of all the
 # registers, and clocks them all from scan_clk through both clock muxes. The
-# flow and the first ECO session time the functional mode, where some inputs
-# (shift_mean_inputs) count from another clock's registers, so their hold in
-# the shift mode is repaired here, on the shift constraints: each cell on a
+# flow and the first ECO session time the functional mode, where the data
+# inputs (shift_mean_inputs) count from another clock's registers or over
+# shorter clock paths, so their hold in the shift mode is repaired here, on
+# the shift constraints: each cell on a
 # path from an input whose hold slack at FF is under eco_shift_hold_margin
 # is slowed one Vt step at a time. Only cells that the first session listed
 # (flow/eco.tcl: eco_shift_candidates.txt, at least eco_shift_setup_floor ps

@@ -30,14 +30,12 @@ puts "Shift mode at $stage: [corner_slacks]"
 # The scan paths (scan flops' SI pins, the slices' scan inputs and the scan
 # outputs) are repaired. Every other endpoint of the shift mode is also timed
 # in the functional mode, whose setup this session can't see, so their hold
-# checks are set aside during the repair, but for the endpoints of the inputs
-# that the shift mode times from every register (shift_mean_inputs) whose
-# functional setup slack after the tree's repair (flow/cts.tcl) is at least
-# shift_input_setup_floor. Those inputs' functional budgets count from
-# cfg_clk's registers, which the tree clocks later than the mean of all
-# registers, so the shift mode sees less hold on them: trial r17 left
-# -0.2 ps at FF from axi_wdata[9] after the ECO had slowed every cell it
-# could on those paths.
+# checks are set aside during the repair, but for the endpoints of the data
+# inputs (shift_mean_inputs) whose functional setup slack after the tree's
+# repair (flow/cts.tcl) is at least shift_input_setup_floor. The shift mode
+# sees less hold on them than the functional mode (see the level's settings):
+# trial r17 left -0.2 ps at FF from axi_wdata[9] after the ECO had slowed
+# every cell it could on those paths.
 if {$stage eq "cts"} {
     set scan_ends [get_pins -quiet -hierarchical */SI]
     if {[info exists slice_master]} {

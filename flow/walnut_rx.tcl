@@ -124,11 +124,15 @@ set hold_margin 15
 # FF into the SRAMs' data inputs, without a message; with 60% it closed them
 # with 177 more buffers.
 set hold_buffer_percent 60
-# Inputs whose functional budgets count from cfg_clk's registers, and whose
-# shift budgets count from all registers: the ECO repairs their hold as the
-# shift mode times it (run r11 missed it by 4.2 ps at FF from axi_araddr[5]),
-# slowing only cells with this much functional setup slack (ps).
-set shift_mean_inputs {axi_*}
+# Data inputs, whose shift budgets count from all registers clocked through
+# the scan_clk port's own buffers: the shift session after the tree and the
+# ECO repair their hold as the shift mode times it, touching only cells with
+# this much functional setup slack (ps). The AXI inputs' functional budgets
+# count from cfg_clk's registers (run r11 missed hold by 4.2 ps at FF from
+# axi_araddr[5] in the shift mode only), and the others' lose the early and
+# late spread of the scan_clk port's path to the clock mux (trial t7's flat
+# timing missed hold by 4.2 ps at FF from adc_data[99] in the shift mode).
+set shift_mean_inputs {axi_* adc_* ovl_south_*}
 set eco_shift_setup_floor 50.0
 # The shift session times with the flow's one set of RC values, and read
 # +7.6 ps of hold at FF where sign-off, with minimum RC at FF, read -4.2 ps
