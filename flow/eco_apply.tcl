@@ -8,10 +8,11 @@ set block [ord::get_db_block]
 set count 0
 set swaps [open build/$design/eco_swaps.txt]
 foreach line [split [read $swaps] "\n"] {
-    if {[llength $line] != 2} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 2} {
         continue
     }
-    lassign $line name master_name
+    lassign $fields name master_name
     set inst [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {

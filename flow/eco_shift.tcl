@@ -25,9 +25,12 @@ set swaps_file $out_dir/eco_swaps.txt
 set swaps [open $swaps_file]
 set first [split [string trim [read $swaps]] "\n"]
 close $swaps
+# Names keep their escaped brackets, so lines are split on spaces, not read
+# as Tcl lists.
 foreach line $first {
-    if {[llength $line] == 2} {
-        lassign $line name master
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 2} {
+        lassign $fields name master
         [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
     }
 }
@@ -35,8 +38,9 @@ foreach line $first {
 set candidates {}
 set file [open $out_dir/eco_shift_candidates.txt]
 foreach line [split [read $file] "\n"] {
-    if {[llength $line] == 2} {
-        dict set candidates [lindex $line 0] [lindex $line 1]
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 2} {
+        dict set candidates {*}$fields
     }
 }
 close $file

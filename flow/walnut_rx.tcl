@@ -145,6 +145,11 @@ set shift_input_setup_floor 150.0
 
 # Global routing
 set route_adjustment 0.25
+# The repair after global routing gives paths from the slices this hold
+# margin (ps), for the capture clocks' lateness after routing, where their
+# functional setup slack is at least the floor (ps).
+set slice_hold_margin 45
+set slice_hold_setup_floor 150.0
 # The repair after global routing splits longer nets (um). Trial r17's
 # sign-off read 325 ps of slew at SS against 320 on a two-pin net of 111 um
 # (a BUFx3 into one register), which the estimates read as 19.2 fF of wire
