@@ -38,7 +38,8 @@ registers that it times, from which the budgets count, as 299, 231 and
 195 ps for dsp_clk and 302, 238 and 204 ps for cfg_clk at SS, TT and FF on
 the last signed-off layout (run r13). The present flow builds a deeper tree
 (run r15, not signed off): 381, 296 and 251 ps for dsp_clk and 378, 296 and
-253 ps for cfg_clk.
+253 ps for cfg_clk. Its latest trial (t9, not signed off) reads 357, 280 and
+240 ps for dsp_clk and 360, 283 and 242 ps for cfg_clk.
 
 The two layouts clock their registers at these latencies from the dsp_clk
 port, in flat timing of both levels (ps):

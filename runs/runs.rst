@@ -49,3 +49,9 @@ slice's core or the top's die.
    r16, top, 1f87393, "trial from r15's placement, global route; stopped in detailed routing", +14.8, 0, +14.1 (FF), 0, --, "13,695", "67,792", "Clean sign-off runs, east strip tree and hold causes"
    r17, top, 6989446, "trial from r15's placement, final; sign-off slack, clocks, electrical", +26.2, 0, -0.2 (FF), 0, --, "13,695", "67,792", "Clean sign-off runs, east strip tree and hold causes"
    s09, slice, 14ca28a, "sign-off: design, bench, mutants, coverage, gatesim; slice bench added", --, --, --, --, --, --, --, Bench of the slice alone
+   t6, top, 14ca28a, "trial from r15's placement, final; sign-off slack, clocks, electrical; flat timing fails hold", +12.0, 0, +3.2 (FF), 0, --, "13,695", "67,792", "Top trials t6 to t9: long nets, slice views and hold after routing"
+   t7, top, 1cc7c0a, "trial from r15's placement, final; six sign-off checks pass; flat timing fails shift hold", +8.6, 0, +1.1 (FF), 0, --, "13,695", "67,792", "Top trials t6 to t9: long nets, slice views and hold after routing"
+   x03, top, 1cc7c0a, "slice view derate check, seen to fail with 0.85", --, --, --, --, --, --, --, "Top trials t6 to t9: long nets, slice views and hold after routing"
+   t8, top, b74ce9d, "trial from r15's placement; stopped in the ECO (hold -4.8 ps at FF in the flow)", +7.8, 0, -4.8 (FF), 0, --, "13,695", "67,792", "Top trials t6 to t9: long nets, slice views and hold after routing"
+   t9, slice, 4802077, "sign-off of the working tree on r15's slice; SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Top trials t6 to t9: long nets, slice views and hold after routing"
+   t9, top, 4802077, "trial from r15's placement, final; sign-off fails electrical (and record, run without --record); flat timing passes", +11.9, 0, +2.3 (FF), 0, 0, "13,695", "67,791", "Top trials t6 to t9: long nets, slice views and hold after routing"

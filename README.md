@@ -24,29 +24,34 @@ The design is **not signed off at the current commit**. Two clean runs of
 - Run r15, at commit cd4f731, with the east strip clock structure, the
   shift-mode sessions and the ECO changes of the record "Clean sign-off runs,
   east strip tree and hold causes", gave SIGNOFF PASS at walnut_slice and
-  SIGNOFF FAIL at walnut_rx: hold -2.3 ps at FF on two scan paths, a clock
-  slew of 116 ps at TT against 60 ps at 27 registers, and one data net at
-  355 ps against 320 ps. The causes and their fixes (commit 7d6aa04) are in
-  that record, and the misses stand in `signoff/pending`.
-- Trials of the fixes on r15's placed top: r17, at commit 6989446 (the
-  current flow), passed the clocks check and left hold -0.2 ps at FF on one
-  AXI input in the shift mode and one net at 325 ps of slew; the other
-  checks were not run on it. It is not a clean run.
+  SIGNOFF FAIL at walnut_rx (hold, clock slew and one data slew).
 
-The figures below are those of r13 (the last layout signed off) and of r15
-(the last clean run of the flow as it now stands, less the fixes since).
+The fixes since were tried on r15's placed top in trials t6 to t9 (record
+"Top trials t6 to t9: long nets, slice views and hold after routing"): long
+nets split after global routing, shift-mode hold of the data inputs, an
+early derate on the slice's timing views (whose arcs carry only the latest
+delay), and a hold margin on the paths from the slices for the capture
+clocks' move in routing. Trial t9, built by the current flow, failed two of
+walnut_rx's sign-off checks: electrical (48 pins up to 445 ps of slew against
+320 ps) and the figure record (the trial ran without `--record`). Its flat
+timing and clock targets passed, and the slice's sign-off passed on the
+current commit. No clean run has been made at the current commit, and the
+electrical miss stands in `signoff/pending`.
+
+The figures below are those of r13 (the last layout signed off), of r15
+(the last clean run) and of trial t9 (the current flow, not a clean run).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput (sustained workload) | 32 bits per cycle | 32.00 | r13 and r15 sign-off |
 | latency, adc_data to dec_data | fixed, 11 cycles | 11, checked in every bench run | s05 |
-| mutants caught | 85% of all, 70% of control | slice 29 of 30 (control 19 of 20), top 29 of 30 (19 of 20); the survivors are unreachable at the top's ports (proofs) | s08, f01 |
+| mutants caught | 85% of all, 70% of control | slice 30 of 30 (control 20 of 20) with its own bench, 29 of 30 (19 of 20) by the top's bench alone; top 29 of 30 (19 of 20), whose two survivors are unreachable at its ports (proofs) | s08, s09, f01 |
 | line and branch coverage | 90% | slice 100% and 100%, top 99.4% and 99.3% | s07 |
 | slice sign-off | SIGNOFF PASS | r13: PASS (setup +30.8 ps at SS, hold +3.5 ps at FF); r15: PASS (+31.4 ps, +5.1 ps) | r13, r15 |
-| top sign-off | SIGNOFF PASS | r13: PASS (setup +13.0 ps, hold +3.2 ps); r15: FAIL (setup +19.8 ps, hold -2.3 ps, slews) | r13, r15 |
-| flat timing, both levels | no violation | r13: setup +13.0 ps at SS, hold +3.1 ps at FF, func and shift | r13 |
-| dsp_clk insertion delay | at most 595 ps | r13: 351.6 ps; r15: 428.4 ps (flat, SS) | r13, r15 |
-| skew in a slice, block-wide | 80 ps, 100 ps | r13: 16.6 ps, 61.5 ps; r15: 16.2 ps, 81.4 ps (flat, SS) | r13, r15 |
+| top sign-off | SIGNOFF PASS | r13: PASS (setup +13.0 ps, hold +3.2 ps); r15: FAIL (setup +19.8 ps, hold -2.3 ps, slews); t9: every check but electrical and the figure record (setup +11.9 ps, hold +2.3 ps) | r13, r15, t9 |
+| flat timing, both levels | no violation | r13: setup +13.0 ps at SS, hold +3.1 ps at FF, func and shift; t9: +14.7 ps, +2.3 ps | r13, t9 |
+| dsp_clk insertion delay | at most 595 ps | r13: 351.6 ps; r15: 428.4 ps; t9: 402.2 ps (flat, SS) | r13, r15, t9 |
+| skew in a slice, block-wide | 80 ps, 100 ps | r13: 16.6 ps, 61.5 ps; r15: 16.2 ps, 81.4 ps; t9: 16.2 ps, 65.8 ps (flat, SS) | r13, r15, t9 |
 | slice clock pins | within 20 ps | r13: 1.2 ps; r15: 0.5 ps (flat, SS) | r13, r15 |
 | cfg_clk insertion, skew, skew to dsp_clk at crossings | 595, 100, 100 ps | r13: 328.2, 8.3, 33.1 ps; r15: 414.6, 16.3, 59.1 ps (flat, SS) | r13, r15 |
 | idle power, all regional gates closed | at most 15% of full load | r13: 2.1% (3.03 of 142.48 mW, zero-delay activity of the final netlists, TT, SRAMs apart; an estimate) | r13 |
@@ -65,24 +70,29 @@ outcomes), the Design review of the plan, and the Integration notes.
 
 ## Open items and known weaknesses
 
-- Not signed off at the current commit: r15's three misses at walnut_rx
-  (see Status). The fixes since (commits 7d6aa04, 1f87393 and 6989446) have
-  been tried on r15's placed top only (runs r16 and r17), not through a
-  clean `make signoff`; the next one must show them.
+- Not signed off at the current commit, and no clean `make signoff` has
+  run on the fixes since r15. Trial t9 of the current flow misses only the
+  slew limit (48 pins, up to 445 ps, on scan-enable fanout nets in the tap
+  engine).
+- The flow's wire estimates read less than extraction in the east strip:
+  the two nets behind the slew misses of r17 and t9 had 2.0 and 2.4 times
+  the estimated wire capacitance once routed, and the builder's leaf trees
+  below the strip taps came up to 29 ps later at FF than estimated (t8). The
+  hold margin on the slices' paths covers the second at the cost of 2,138
+  hold buffers; calibrating the estimates against extraction, or a hold and
+  slew repair on the routed database with an incremental route, would be
+  the fixes at the cause.
 - The strip structures (every clock over the same trunk and spine to a
   tap per eighth, east and now west) keep stages and wires equal to the
   taps, but the trees that the builder makes below the loop's and capture's
   heaviest taps came out of routing 15 to 25 ps after the slices' registers
   in r15, and the whole tree was 70 ps deeper than r13's (121 pads against
   52). The block-wide skew rose from 61.5 ps to 81.4 ps, within 100 ps.
-- The top has about 2,460 hold buffers (r15). Most are set by the input
-  ports' budget (about 1,200 on `adc_data` and `ovl_south_data`, whose
-  minimum input delay is 0 from the mean arrival, with no reconvergence
-  credit) and by scan links between registers on different branches (about
-  980), not by a clock arrival the tree gets wrong.
-- The shift ECO leaves the AXI inputs' hold at FF near zero in the shift
-  mode (+0.8 ps in r14): only cells with 50 ps of functional setup slack
-  may be slowed, and the rest have none.
+- The top has 5,979 hold buffers in t9 (2,463 in r15), a quarter of its
+  cells: the input ports' budgets and scan links across branches (as in
+  r15), the slices' earliest clock-to-output now seen through the view
+  derate, the shift-mode repair of the data inputs, and the margin on the
+  slices' paths.
 - The slice has 47,518 cells against the planned 29,000, even with two taps
   (see the Sizes section of the specification). The sign-off limits of the
   slice give 58,000 as its planned size, twice the specification's figure.
@@ -90,9 +100,10 @@ outcomes), the Design review of the plan, and the Integration notes.
   four-way sum, has +49.6 ps at SS in r13 and +62.2 ps in r15, with no spare
   stage for an arrival register; its widest stage is a MAJ cell with 155 ps
   of slew on a 26 fF load, which would be upsized first.
-- The four surviving mutants cannot be seen at walnut_rx's ports with two
-  taps (run s08, proofs in `tests/formal`). A bench of the slice alone could
-  reach the two in the slice; it was not written.
+- The top's two surviving mutants cannot be seen at walnut_rx's ports with
+  two taps (run s08, proofs in `tests/formal`). The slice's two are caught by
+  its own bench (run s09), which counts for its mutants and coverage checks
+  but not at a release.
 - The scan simulation has zero delay, so it checks connectivity, clocking and
   the mode controls, not shift timing.
 
@@ -133,7 +144,7 @@ the scan paths and reports the shift mode on its own constraints at
 scan_clk. The top's stages from the clock tree on read the routed slice's
 views, and its last stage is a timing ECO of Vt swaps on the routed
 database: a clock balance, setup repair and hold repair on the functional
-constraints (`flow/eco.tcl`), then hold of the AXI inputs on the shift
+constraints (`flow/eco.tcl`), then hold of the data inputs on the shift
 constraints (`flow/eco_shift.tcl`). `make signoff` takes about two and a
 half hours on 15 cores. After a change of the
 top's outline or M9 straps, `openroad -exit flow/bumps.tcl` prints the bump
