@@ -223,10 +223,12 @@ Not done
 - No clean ``make signoff`` has run at a commit with these fixes, so the
   design is not signed off at the current commit; r13 (cc54609) is the last
   clean run that passed.
-- The slew miss of t9 has no fix yet. The estimates of the east strip's
-  wires (signal nets and the clock leaf nets) read well under extraction;
-  calibrating them, or an ECO on the routed database that can buffer and
-  route again, are the candidates.
+- The slew miss of t9 has no fix yet. On t9's final database a sample of
+  every 37th net (514 in the east strip, 133 in the west) had 1.16 and 0.96
+  times the estimated wire capacitance once routed, so the nets that miss
+  are single long or detoured ones, not a scale error of the estimate. An
+  ECO on the routed database that can buffer and route again is the
+  candidate.
 - The 45 ps hold margin on the slices' paths stands in for the leaf trees'
   estimate error and costs 2,138 buffers; the hold buffers are now a quarter
   of the top's cells.

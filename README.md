@@ -74,14 +74,14 @@ outcomes), the Design review of the plan, and the Integration notes.
   run on the fixes since r15. Trial t9 of the current flow misses only the
   slew limit (48 pins, up to 445 ps, on scan-enable fanout nets in the tap
   engine).
-- The flow's wire estimates read less than extraction in the east strip:
-  the two nets behind the slew misses of r17 and t9 had 2.0 and 2.4 times
-  the estimated wire capacitance once routed, and the builder's leaf trees
-  below the strip taps came up to 29 ps later at FF than estimated (t8). The
-  hold margin on the slices' paths covers the second at the cost of 2,138
-  hold buffers; calibrating the estimates against extraction, or a hold and
-  slew repair on the routed database with an incremental route, would be
-  the fixes at the cause.
+- Some nets route far longer than estimated: the two nets behind the slew
+  misses of r17 and t9 had 2.0 and 2.4 times the estimated wire capacitance
+  once routed, while a sample of 514 east strip nets of t9 had 1.16 times,
+  so these are single nets rather than a scale error. The builder's leaf
+  trees below the strip taps also came up to 29 ps later at FF than
+  estimated (t8), which the hold margin on the slices' paths covers at the
+  cost of 2,138 hold buffers. A slew and hold repair on the routed database
+  with an incremental route would meet both at the cause.
 - The strip structures (every clock over the same trunk and spine to a
   tap per eighth, east and now west) keep stages and wires equal to the
   taps, but the trees that the builder makes below the loop's and capture's
