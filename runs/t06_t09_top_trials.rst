@@ -186,6 +186,13 @@ layout (without ``--record``)::
     flat: 48 passed, 0 failed
     clock: 26 passed, 0 failed
 
+All of the project's own checks then ran on t9's layout
+(``targets/own_checks.sh``, with make told not to rebuild the final
+databases) and passed (``OWN CHECKS PASS``): scan flush at both levels,
+four-state reset, flat timing, clock targets, idle power 2.60% of full load
+(157.05 mW at TT, r13 142.48 mW), SLVT share 5.60% in the slice and 3.13% in
+the top, and IR drop summed over the levels 2.54% on VDD and 2.35% on VSS.
+
 The record check compares with the figures that run r15 recorded; a clean
 ``make signoff`` records them again, so it fails only in a run like this
 one. The cell area grew by 19% and the wire by 11%, and power by 1.8%
@@ -232,8 +239,6 @@ Not done
 - The 45 ps hold margin on the slices' paths stands in for the leaf trees'
   estimate error and costs 2,138 buffers; the hold buffers are now a quarter
   of the top's cells.
-- On t9's layout only the flat timing and clock targets of the own checks
-  were run; scan flush, power, area and IR drop were not.
 - The trials reused r15's placed top and routed slice; a clean run
   rebuilds both, which should give the same databases (the flow is
   deterministic at 8 threads and nothing ahead of the tree has changed), but

@@ -33,9 +33,9 @@ early derate on the slice's timing views (whose arcs carry only the latest
 delay), and a hold margin on the paths from the slices for the capture
 clocks' move in routing. Trial t9, built by the current flow, failed two of
 walnut_rx's sign-off checks: electrical (48 pins up to 445 ps of slew against
-320 ps) and the figure record (the trial ran without `--record`). Its flat
-timing and clock targets passed, and the slice's sign-off passed on the
-current commit. No clean run has been made at the current commit, and the
+320 ps) and the figure record (the trial ran without `--record`). Every own
+check passed on its layout, and the slice's sign-off passed on the current
+commit. No clean run has been made at the current commit, and the
 electrical miss stands in `signoff/pending`.
 
 The figures below are those of r13 (the last layout signed off), of r15
@@ -54,10 +54,10 @@ The figures below are those of r13 (the last layout signed off), of r15
 | skew in a slice, block-wide | 80 ps, 100 ps | r13: 16.6 ps, 61.5 ps; r15: 16.2 ps, 81.4 ps; t9: 16.2 ps, 65.8 ps (flat, SS) | r13, r15, t9 |
 | slice clock pins | within 20 ps | r13: 1.2 ps; r15: 0.5 ps (flat, SS) | r13, r15 |
 | cfg_clk insertion, skew, skew to dsp_clk at crossings | 595, 100, 100 ps | r13: 328.2, 8.3, 33.1 ps; r15: 414.6, 16.3, 59.1 ps (flat, SS) | r13, r15 |
-| idle power, all regional gates closed | at most 15% of full load | r13: 2.1% (3.03 of 142.48 mW, zero-delay activity of the final netlists, TT, SRAMs apart; an estimate) | r13 |
+| idle power, all regional gates closed | at most 15% of full load | r13: 2.1% (3.03 of 142.48 mW, zero-delay activity of the final netlists, TT, SRAMs apart; an estimate); t9: 2.60% of 157.05 mW | r13, t9 |
 | slice utilization | 62% | 67.9% after routing (62.3% at floorplan) | r13 |
 | channels between slices | at most 12 um | 10.02 um | r13 |
-| SLVT share | at most 32% per level | slice 5.9%, top 2.3% | r13 |
+| SLVT share | at most 32% per level | slice 5.9%, top 2.3% (t9: 5.6%, 3.1%) | r13, t9 |
 | static IR drop | 3% per rail, 2.5% top and 0.5% slice | slice 0.29% and 0.26%, top 2.25% and 2.09%, sum 2.53% and 2.35% (VDD, VSS) | r13 |
 | outline | 11,380 um2 slice, 67,800 um2 top | 11,371 um2 and 67,791 um2 | r13, r15 |
 | slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r13 |
