@@ -156,9 +156,15 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl flow/eco_shift.tcl flow/test_mode_
 	DESIGN=walnut_rx $(OPENROAD) -log $(@D)/logs/eco_shift.log flow/eco_shift.tcl
 	DESIGN=walnut_rx $(OPENROAD) -log $(@D)/logs/eco_apply.log flow/eco_apply.tcl
 
-$(TOP)/final.odb: $(TOP)/eco.odb flow/final.tcl flow/shift.tcl flow/test_mode_case.tcl flow/report.tcl \
+# Then slew and capacitance are repaired on the ECO's extracted wires, and
+# what changed is routed again.
+$(TOP)/eco_route.odb: $(TOP)/eco.odb flow/eco_route.tcl flow/report.tcl constraints/walnut_rx.func.sdc \
+		flow/walnut_rx.tcl $(SETUP)
+	DESIGN=walnut_rx $(TIMED) $(@D)/logs/eco_route.time $(OPENROAD) -log $(@D)/logs/eco_route.log flow/eco_route.tcl
+
+$(TOP)/final.odb: $(TOP)/eco_route.odb flow/final.tcl flow/shift.tcl flow/test_mode_case.tcl flow/report.tcl \
 		constraints/walnut_rx.func.sdc constraints/walnut_rx.shift.sdc flow/walnut_rx.tcl $(SETUP)
-	DESIGN=walnut_rx FINAL_SOURCE=eco $(TIMED) $(@D)/logs/final.time $(OPENROAD) -log $(@D)/logs/final.log flow/final.tcl
+	DESIGN=walnut_rx FINAL_SOURCE=eco_route $(TIMED) $(@D)/logs/final.time $(OPENROAD) -log $(@D)/logs/final.log flow/final.tcl
 	DESIGN=walnut_rx STAGE=final $(OPENROAD) -log $(@D)/logs/final_shift.log flow/shift.tcl
 
 .PHONY: cts-top global-route-top route-top final-top

@@ -163,6 +163,9 @@ set eco_rounds 6
 set eco_setup_margin 5.0
 set eco_hold_margin 3.0
 set eco_hold_rounds 2
+# The electrical ECO (flow/eco_route.tcl) upsizes drivers of pins still over
+# the slew limit after its repair, one size a round.
+set eco_upsize_rounds 3
 
 # Detailed routing and fill
 set route_iterations 64

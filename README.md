@@ -145,7 +145,10 @@ scan_clk. The top's stages from the clock tree on read the routed slice's
 views, and its last stage is a timing ECO of Vt swaps on the routed
 database: a clock balance, setup repair and hold repair on the functional
 constraints (`flow/eco.tcl`), then hold of the data inputs on the shift
-constraints (`flow/eco_shift.tcl`). `make signoff` takes about two and a
+constraints (`flow/eco_shift.tcl`), and then an electrical ECO
+(`flow/eco_route.tcl`) that repairs slew and capacitance on the ECO's
+extracted wires, upsizes the drivers of any pin still over the limit and
+routes again only the nets that changed. `make signoff` takes about two and a
 half hours on 15 cores. After a change of the
 top's outline or M9 straps, `openroad -exit flow/bumps.tcl` prints the bump
 points for `signoff/walnut_rx.toml`. The reference
