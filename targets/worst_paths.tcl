@@ -71,3 +71,26 @@ foreach {side corner title} {max SS setup min FF hold} {
             $largest $largest_at]
     }
 }
+
+# The loop's spine: from the slices' perr_data outputs into the four-way sum,
+# the top's path with no spare stage (specification, Carrier-phase loop)
+if {$design eq "walnut_rx" && $mode eq "func"} {
+    set from [get_pins -of_objects [get_cells -filter "ref_name == $slice_master" *] -filter "direction == output && name =~ perr_data*"]
+    set to [get_pins -quiet -of_objects [get_cells u_loop.error_sum*_reg] -filter "direction == input && name == D"]
+    if {[llength $from] == 0 || [llength $to] == 0} {
+        error "no loop spine path: [llength $from] slice outputs, [llength $to] sum registers"
+    }
+    puts "\nwalnut_rx, func mode, SS setup, loop spine (slice perr_data into u_loop.error_sum)"
+    foreach path_end [find_timing_paths -through $from -to $to -path_delay max -corner SS -group_path_count 1] {
+        set points [get_property $path_end points]
+        set stages 0
+        foreach point $points {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+                incr stages
+            }
+        }
+        puts [format "%s to %s: slack %.1f ps, %d stages" [get_full_name [get_property $path_end startpoint]] \
+            [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $stages]
+    }
+}
