@@ -34,25 +34,24 @@ registers, not from the clock port. The figures therefore hold only if the
 neighbouring registers (the ADC demultiplexer, the copies above and below,
 the FEC decoder and the AXI fabric) are clocked at the same insertion delay
 as this block's registers. Sign-off reads the mean clock arrival at the
-registers that it times, from which the budgets count, as 299, 231 and
-195 ps for dsp_clk and 302, 238 and 204 ps for cfg_clk at SS, TT and FF on
-the last signed-off layout (run r13). The present flow builds a deeper tree
-(run r15, not signed off): 381, 296 and 251 ps for dsp_clk and 378, 296 and
-253 ps for cfg_clk. Its latest trial (t9, not signed off) reads 357, 280 and
-240 ps for dsp_clk and 360, 283 and 242 ps for cfg_clk.
+registers that it times, from which the budgets count, as 357, 280 and
+240 ps for dsp_clk and 360, 283 and 242 ps for cfg_clk at SS, TT and FF on
+the signed-off layout of run r18. The earlier signed-off layout of run r13
+had a shallower tree: 299, 231 and 195 ps for dsp_clk and 302, 238 and
+204 ps for cfg_clk.
 
-The two layouts clock their registers at these latencies from the dsp_clk
-port, in flat timing of both levels (ps):
+The layouts clock their registers at these latencies from the dsp_clk port,
+in flat timing of both levels at SS (ps):
 
 ============ ============= ============= ============= =============
-region       r13 SS mean   r13 SS latest r15 SS mean   r15 SS latest
+region       r13 mean      r13 latest    r18 mean      r18 latest
 ============ ============= ============= ============= =============
-always-on    320           352           383           412
-io           324           350           394           428
-loop         320           346           414           425
-capture      327           346           409           420
-slice 0 to 3 322 to 323    331 to 332    388           396 to 397
-cfg_clk      324           328           403           415
+always-on    320           352           379           390
+io           324           350           376           392
+loop         320           346           386           403
+capture      327           346           383           393
+slice 0 to 3 322 to 323    331 to 332    379 to 382    387 to 390
+cfg_clk      324           328           384           395
 ============ ============= ============= ============= =============
 
 ====================== ============= ===================

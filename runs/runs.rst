@@ -55,3 +55,6 @@ slice's core or the top's die.
    t8, top, b74ce9d, "trial from r15's placement; stopped in the ECO (hold -4.8 ps at FF in the flow)", +7.8, 0, -4.8 (FF), 0, --, "13,695", "67,792", "Top trials t6 to t9: long nets, slice views and hold after routing"
    t9, slice, 4802077, "sign-off of the working tree on r15's slice; SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Top trials t6 to t9: long nets, slice views and hold after routing"
    t9, top, 4802077, "trial from r15's placement, final; sign-off fails electrical (and record, run without --record); flat timing passes", +11.9, 0, +2.3 (FF), 0, 0, "13,695", "67,791", "Top trials t6 to t9: long nets, slice views and hold after routing"
+   t10, top, ec678da, "trial: electrical ECO on t9's routed top; sign-off fails only on the stale pending row, levels and record (trial set-up)", +11.6, 0, +1.6 (FF), 0, 0, "13,695", "67,791", "Electrical ECO and clean sign-off run r18"
+   r18, slice, 69d530f, "clean make signoff; SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Electrical ECO and clean sign-off run r18"
+   r18, top, 69d530f, "clean make signoff; SIGNOFF PASS", +11.6, 0, +1.6 (FF), 0, 0, "13,695", "67,791", "Electrical ECO and clean sign-off run r18"

@@ -5,34 +5,34 @@ walnut_rx,bench_idle_end_ns,3424
 walnut_rx,bench_idle_start_ns,601
 walnut_rx,bench_workload_end_ns,2934
 walnut_rx,bench_workload_start_ns,98
-walnut_rx,cell_area_um2,2668.53
+walnut_rx,cell_area_um2,3186.62
 walnut_rx,core_area_um2,66647.8
 walnut_rx,die_area_um2,67791.1
 walnut_rx,excepted_endpoints,16
 walnut_rx,exceptions,13
-walnut_rx,hold_slack_ns,0.003208
+walnut_rx,hold_slack_ns,0.001629
 walnut_rx,max_delays_ns,2.823
 walnut_rx,period_ns,0.941
-walnut_rx,power_mw,175.446
-walnut_rx,setup_slack_ns,0.013046
+walnut_rx,power_mw,178.614
+walnut_rx,setup_slack_ns,0.011556
 walnut_rx,synth_cells,13695
 walnut_rx,timed_endpoints,13608
-walnut_rx,wire_length_um,287354
+walnut_rx,wire_length_um,317553
 walnut_slice,bench_bits_per_cycle,32
 walnut_slice,bench_cycles,27749
 walnut_slice,bench_idle_end_ns,3424
 walnut_slice,bench_idle_start_ns,601
 walnut_slice,bench_workload_end_ns,2934
 walnut_slice,bench_workload_start_ns,98
-walnut_slice,cell_area_um2,7342.37
+walnut_slice,cell_area_um2,7343.13
 walnut_slice,core_area_um2,10873
 walnut_slice,die_area_um2,11371.4
 walnut_slice,excepted_endpoints,0
 walnut_slice,exceptions,5
-walnut_slice,hold_slack_ns,0.003548
+walnut_slice,hold_slack_ns,0.005139
 walnut_slice,period_ns,0.941
-walnut_slice,power_mw,34.2901
-walnut_slice,setup_slack_ns,0.030805
+walnut_slice,power_mw,34.2803
+walnut_slice,setup_slack_ns,0.031417
 walnut_slice,synth_cells,47518
 walnut_slice,timed_endpoints,18746
-walnut_slice,wire_length_um,212753
+walnut_slice,wire_length_um,212872
