@@ -19,7 +19,7 @@ flat-timing: $(FLAT_VIEWS) $(FLAT_SCRIPTS) targets/flat_timing.tcl
 	$(FLAT_ENV) targets/timing_runs.sh flat
 
 # Insertion delay and skew at SS, functional mode
-clock-targets: $(FLAT_VIEWS) $(FLAT_SCRIPTS) targets/clock_targets.tcl
+clock-targets: $(FLAT_VIEWS) $(FLAT_SCRIPTS) targets/clock_targets.tcl targets/clock_paths.tcl
 	$(FLAT_ENV) targets/timing_runs.sh clock
 
 # Ten worst setup paths at SS and hold paths at FF of each level and mode,
@@ -32,5 +32,17 @@ worst-paths: $(SLICE)/final.odb $(TOP)/final.odb targets/worst_paths.tcl flow/te
 			DESIGN=$$design MODE=$$mode openroad -no_init -no_splash -exit -threads 4 targets/worst_paths.tcl \
 				> build/targets/worst_paths_$${design}_$$mode.log 2>&1 || exit 1; \
 			grep -v '^\[' build/targets/worst_paths_$${design}_$$mode.log > build/targets/worst_paths_$${design}_$$mode.txt; \
+		done; \
+	done
+
+# Insertion delay and skew of each gated region at SS, TT and FF in both
+# modes, for the integration notes (a report: targets/clock_regions.tcl)
+.PHONY: clock-regions
+clock-regions: $(FLAT_VIEWS) $(FLAT_SCRIPTS) targets/clock_regions.tcl targets/clock_paths.tcl
+	mkdir -p build/targets
+	for mode in func shift; do \
+		for corner in SS TT FF; do \
+			$(FLAT_ENV) MODE=$$mode CORNER=$$corner sta -no_init -no_splash -exit -threads 2 targets/clock_regions.tcl \
+				> build/targets/clock_regions_$${mode}_$$corner.log 2>&1 || exit 1; \
 		done; \
 	done
