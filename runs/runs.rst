@@ -58,3 +58,6 @@ slice's core or the top's die.
    t10, top, ec678da, "trial: electrical ECO on t9's routed top; sign-off fails only on the stale pending row, levels and record (trial set-up)", +11.6, 0, +1.6 (FF), 0, 0, "13,695", "67,791", "Electrical ECO and clean sign-off run r18"
    r18, slice, 69d530f, "clean make signoff; SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Electrical ECO and clean sign-off run r18"
    r18, top, 69d530f, "clean make signoff; SIGNOFF PASS", +11.6, 0, +1.6 (FF), 0, 0, "13,695", "67,791", "Electrical ECO and clean sign-off run r18"
+   h01, "top, slice", 0c29424, "make handoff on r18's build; views read back in plain OpenSTA; model against flat timing", +11.6, --, --, --, --, --, --, "Hand-off views and release 1.0"
+   v1, slice, 24816f8, "signoff run --release on r18's build; SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Hand-off views and release 1.0"
+   v1, top, 24816f8, "signoff run --release on r18's build; SIGNOFF PASS", +11.6, 0, +1.6 (FF), 0, 0, "13,695", "67,791", "Hand-off views and release 1.0"

@@ -15,13 +15,28 @@ south, and the SRAMs and the top's logic in the east strip.*
 
 ## Status
 
-Both levels are **signed off at commit 69d530f** by run r18, a clean
-`make signoff` (fresh checkout, empty `build/`) that rebuilt both levels to
-GDS and gave SIGNOFF PASS at walnut_slice (27 checks passed) and at
-walnut_rx (29 passed), and every own check passed (`OWN CHECKS PASS`; record "Electrical ECO and clean
-sign-off run r18"). The commits after 69d530f change only run records,
-documents and the worst-path listing (`targets/worst_paths.tcl`), none of
-which `make signoff` runs or reads.
+**Release 1.0.** `signoff run --release` gave SIGNOFF PASS at walnut_slice
+and at walnut_rx (run v1, record "Hand-off views and release 1.0") on the
+build of run r18, the clean `make signoff` at commit 69d530f that rebuilt
+both levels to GDS and gave SIGNOFF PASS at walnut_slice (27 checks passed)
+and at walnut_rx (29 passed), with every own check passing (`OWN CHECKS
+PASS`; record "Electrical ECO and clean sign-off run r18"). The figures
+below come from that build. `make handoff` built the views of both levels
+from it (run h01).
+
+Since 69d530f the commits change no design, constraint or flow stage: they
+add run records, documents, the worst-path listing, the clock report per
+gated region (`make clock-regions`, which shares its clock-path procedures
+with the clock targets, whose output on r18 is unchanged line for line),
+the hand-off views (`make handoff`, `make model-ports`), and a line in
+walnut_rx's sign-off configuration that sets the 4 mW per SRAM that the IR
+analysis already counted (each SRAM at 6.99 mW in r18's run and in v1).
+
+Closed: sign-off of both levels at their targets, from one clean run; the
+hand-off views; clock figures per gated region; the integration notes.
+Open (see the list below): thin timing margins at the top, the number of
+hold buffers, timing models that carry only the latest delay, and the
+slice's size against the plan.
 
 Earlier clean runs: r13 (commit cc54609) passed at both levels; r15
 (commit cd4f731) passed at walnut_slice and failed at walnut_rx (hold, clock
@@ -44,12 +59,13 @@ The figures below are those of r18 unless a run is named.
 | skew in a slice, block-wide | 80 ps, 100 ps | 16.2 ps, 66.5 ps (flat, SS) | r18 |
 | slice clock pins | within 20 ps | 2.8 ps (flat, SS) | r18 |
 | cfg_clk insertion, skew, skew to dsp_clk at crossings | 595, 100, 100 ps | 395.4, 15.7, 52.7 ps (flat, SS) | r18 |
-| idle power, all regional gates closed | at most 15% of full load | 2.60% (3.78 of 145.48 mW, zero-delay activity of the final netlists, TT, SRAMs apart; an estimate) | r18 |
-| full-load power (sign-off, TT, workload) | none | 178.6 mW at the top with 34.28 mW for each slice (the SRAMs' only from Liberty) | r18 |
+| clock-gate enable timing (flat, propagated clocks, no exception on an enable) | no violation | setup +42.7 ps at SS, hold +429.7 ps at FF (func); shift setup over 9 ns, hold +429.7 ps | r18 |
+| idle power, all regional gates closed | at most 15% of full load | 2.60% (3.78 of 145.48 mW at TT, activity of the sustained workload on the final netlists without delays, SRAMs apart; an estimate) | r18 |
+| full-load power (sign-off, TT, workload) | none | 178.6 mW at the top with 34.28 mW for each slice (zero-delay activity; the SRAMs' from their typical-only Liberty; an estimate) | r18 |
 | slice utilization | 62% | 67.9% after routing (62.3% at floorplan) | r18 |
 | channels between slices | at most 12 um | 10.02 um | r18 |
 | SLVT share | at most 32% per level | slice 5.60%, top 3.17% | r18 |
-| static IR drop | 3% per rail, 2.5% top and 0.5% slice | slice 0.29% and 0.26%, top 2.25% and 2.09%, sum 2.54% and 2.35% (VDD, VSS) | r18 |
+| static IR drop | 3% per rail, 2.5% top and 0.5% slice | slice 0.29% and 0.26%, top 2.25% and 2.09%, sum 2.54% and 2.35% (VDD, VSS; each SRAM counted at 6.99 mW, an estimate) | r18 |
 | outline | 11,380 um2 slice, 67,800 um2 top | 11,371 um2 and 67,791 um2 | r18 |
 | slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r18 |
 | top size | 13,000 cells planned | 13,695 after synthesis, 23,399 placed (5,979 hold buffers) | r18 |
@@ -76,6 +92,12 @@ outcomes), the Design review of the plan, and the Integration notes.
   routing. Early views per arc and a hold repair on the routed database
   (the electrical ECO already routes incrementally) would give most of them
   back; neither was tried.
+- The hand-off timing models carry one table per arc, from the latest
+  delay: through walnut_rx's model its port groups read 8 to 49 ps more
+  setup slack and 15 to 58 ps more hold slack than flat timing of the same
+  files (run h01; the flat session had the functional derates, the model
+  session none). The integration notes ask for derated early delays or
+  flat timing at the chip level.
 - Some nets route far longer than estimated (t9: a scan-enable net at 2.4
   times its estimated wire capacitance, against 1.16 on a sample of 514 east
   strip nets). The electrical ECO repairs them after routing, at the cost of
@@ -123,6 +145,8 @@ synthesis, and `signoff run --early` on each level, and closes with a line
 make final-slice abstract-slice   # walnut_slice to GDS, with its timing views
 make final-top                    # walnut_rx to GDS, against the slice's views
 make signoff                      # both levels from clean, signoff at each, then the own checks
+make handoff                      # after make signoff: build/handoff/LEVEL/ with GDS, LEF, Liberty, netlist, SPEF, SDC
+make clock-regions                # insertion and skew per gated region, SS, TT and FF, both modes
 ```
 
 Results go to `build/walnut_slice/` and `build/walnut_rx/`. Each level's
