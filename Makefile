@@ -85,7 +85,8 @@ build/%/images/placed.png: build/%/placed.odb flow/layout_image.py
 		-rd image=$@ -rd width=$(WIDTH_$*) -rd height=$(HEIGHT_$*)
 
 # Abstract views of the slice, one corner a session
-$(SLICE)/abstract.done: $(SLICE)/placed.odb flow/abstract.tcl constraints/walnut_slice.func.sdc flow/walnut_slice.tcl
+$(SLICE)/abstract.done: $(SLICE)/placed.odb flow/abstract.tcl flow/level_session.tcl constraints/walnut_slice.func.sdc \
+		flow/walnut_slice.tcl
 	for corner in SS TT FF; do \
 		DESIGN=walnut_slice CORNER=$$corner $(OPENROAD) -log $(@D)/logs/abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	done
@@ -173,14 +174,17 @@ global-route-top: $(TOP)/global_route.odb $(TOP)/images/congestion.png
 route-top: $(TOP)/route.odb
 final-top: $(TOP)/final.gds $(TOP)/images/final.png
 
-# Abstract views of the routed slice, one corner a session
-$(SLICE)/final/abstract.done: $(SLICE)/final.odb $(SLICE)/final.spef flow/abstract.tcl constraints/walnut_slice.func.sdc \
-		flow/walnut_slice.tcl
+# Abstract views of the routed slice, one corner a session, each with its
+# early view
+$(SLICE)/final/abstract.done: $(SLICE)/final.odb $(SLICE)/final.spef flow/abstract.tcl flow/timing_view.tcl \
+		flow/level_session.tcl constraints/walnut_slice.func.sdc flow/walnut_slice.tcl
 	mkdir -p $(@D)
 	for corner in SS TT FF; do \
 		DESIGN=walnut_slice STAGE=final CORNER=$$corner CLOCK_PIN_DRIVER=BUFx12f_ASAP7_75t_SL \
 			$(OPENROAD) -log $(SLICE)/logs/abstract_final_$$corner.log \
 			flow/abstract.tcl || exit 1; \
+		DESIGN=walnut_slice STAGE=final CORNER=$$corner $(OPENROAD) -log $(SLICE)/logs/timing_view_$$corner.log \
+			flow/timing_view.tcl || exit 1; \
 	done
 	touch $@
 

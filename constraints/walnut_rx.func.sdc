@@ -31,13 +31,8 @@ set_timing_derate -late 1.05
 # The SRAM macro has only a typical view, so its delays get 10% each way.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
-# The slice's timing view gives each arc its latest delay, and its earliest
-# clock-to-output is down to 0.85 of that, so the view's early delays get
-# 0.80 in place of 0.95. Flat timing reads the slice's own cells, and no view.
-set slice_views [get_lib_cells -quiet */walnut_slice]
-if {[llength $slice_views]} {
-    set_timing_derate -early -cell_delay 0.80 $slice_views
-}
+# The slices' late and early views carry their own delays, which get the
+# 5% above like any cell's.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {dsp_clk cfg_clk scan_clk}]

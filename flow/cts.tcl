@@ -10,26 +10,6 @@ ignore_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_clock_wire_rc
 
-# The constraints' early derate of the slice views must cover the views'
-# lowest ratio of earliest to latest clock-to-output (flow/abstract.tcl)
-# with the 5% of on-chip variation.
-if {[info exists slice_master]} {
-    set sdc_text [read [set file [open $sdc_func]]]
-    close $file
-    if {![regexp {set_timing_derate -early -cell_delay ([0-9.]+) \$slice_views} $sdc_text -> view_derate]} {
-        error "no early derate of the slice views in $sdc_func"
-    }
-    foreach corner {SS TT FF} {
-        set file [open build/$slice_master/final/early_ratio_$corner.txt]
-        lassign [read $file] ratio port
-        close $file
-        if {$view_derate > 0.95 * $ratio} {
-            error "slice view early derate $view_derate exceeds 0.95 x $ratio ($port at $corner)"
-        }
-        puts "Slice view at $corner: earliest clock-to-output $ratio of the latest ($port), derate $view_derate"
-    }
-}
-
 # Tree
 if {$level eq "top"} {
     source flow/clock_tree_top.tcl

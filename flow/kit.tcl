@@ -43,12 +43,38 @@ proc macro_lef {name} {
 
 # The top is synthesized and placed against a block's placed views, and
 # timed from its clock tree on against the routed ones (macro_views final).
-proc macro_lib {name corner} {
+# The routed block has a late and an early view at each corner.
+proc macro_lib {name corner {extreme late}} {
     if {[string match fakeram* $name]} {
         return $::kit_dir/lib/NLDM/$name.lib
     }
     if {[info exists ::macro_views] && $::macro_views eq "final"} {
-        return build/$name/final/${name}_$corner.lib
+        return build/$name/final/${name}_$corner[expr {$extreme eq "early" ? "_early" : ""}].lib
     }
     return build/$name/${name}_$corner.lib
+}
+
+# A macro's views at one corner: the late one for setup and the early one
+# for hold, where it has both
+proc read_macro_lib {name corner {corner_option {}}} {
+    set late [macro_lib $name $corner late]
+    set early [macro_lib $name $corner early]
+    if {$early eq $late} {
+        read_liberty {*}$corner_option $late
+    } else {
+        read_liberty {*}$corner_option -max $late
+        read_liberty {*}$corner_option -min $early
+    }
+}
+
+# Every cell and macro view of one corner
+proc read_corner_libs {corner {corner_option {}}} {
+    foreach vt {LVT RVT SLVT} {
+        foreach lib [cell_libs $vt $corner] {
+            read_liberty {*}$corner_option $lib
+        }
+    }
+    foreach macro $::macros {
+        read_macro_lib $macro $corner $corner_option
+    }
 }

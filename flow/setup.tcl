@@ -24,14 +24,7 @@ if {[llength $corners] > 1} {
 }
 foreach corner $corners {
     set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    foreach vt {LVT RVT SLVT} {
-        foreach lib [cell_libs $vt $corner] {
-            read_liberty {*}$corner_option $lib
-        }
-    }
-    foreach macro $macros {
-        read_liberty {*}$corner_option [macro_lib $macro $corner]
-    }
+    read_corner_libs $corner $corner_option
 }
 
 # Wire parasitics

@@ -10,14 +10,7 @@ source flow/$design.tcl
 # A hardened block is seen through its routed views, as in the flow's final stage
 set macro_views final
 
-foreach vt {LVT RVT SLVT} {
-    foreach lib [cell_libs $vt $corner] {
-        read_liberty $lib
-    }
-}
-foreach macro $macros {
-    read_liberty [macro_lib $macro $corner]
-}
+read_corner_libs $corner
 read_db $odb
 if {$spef eq "none"} {
     puts "# no parasitics for $design (stand-in layout)"

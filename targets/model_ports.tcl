@@ -2,13 +2,14 @@
 # timing of the same database, for the hand-off record (a report, not a
 # check)
 #
-# VIEW=model reads the model (build/handoff/walnut_rx/walnut_rx_CORNER.lib)
-# as the one cell of a wrapper with the same ports; VIEW=flat reads both
-# levels' hand-off netlists and SPEFs. Both get the same plain constraints:
-# clocks at their ports, propagated (the model holds its own tree), every
-# input delay and output delay 0, functional mode. Flat timing
-# also gets the derates of the functional constraints, from which the model
-# was written. Prints the worst setup and hold slack of each port group.
+# VIEW=model reads the late and early models (build/handoff/walnut_rx/
+# walnut_rx_CORNER.lib and _early.lib) as the one cell of a wrapper with the
+# same ports; VIEW=flat reads both levels' hand-off netlists and SPEFs. Both
+# get the same plain constraints: clocks at their ports, propagated (the
+# model holds its own tree), every input delay and output delay 0,
+# functional mode, and the functional constraints' 5% derates, which the
+# models' delays leave out. Prints the worst setup and hold slack of each
+# port group.
 
 source flow/kit.tcl
 source flow/walnut_rx.tcl
@@ -25,7 +26,8 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty [macro_lib $sram_master $corner]
 if {$view eq "model"} {
-    read_liberty $dir/walnut_rx_$corner.lib
+    read_liberty -max $dir/walnut_rx_$corner.lib
+    read_liberty -min $dir/walnut_rx_${corner}_early.lib
     # Wrapper with the netlist's port declarations
     set netlist [open $dir/walnut_rx.v]
     set text [read $netlist]
@@ -64,9 +66,9 @@ set_case_analysis 0 [get_ports scan_in*]
 # Propagated clocks in both views: with an ideal clock, OpenSTA takes the
 # model's own clock tree delay out of its arcs.
 set_propagated_clock [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 if {$view eq "flat"} {
-    set_timing_derate -early 0.95
-    set_timing_derate -late 1.05
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$sram_master]
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$sram_master]
 }
