@@ -1,5 +1,5 @@
-# Electrical ECO on the routed database: buffers and sizes from the
-# extracted wires, with an incremental route
+# Electrical and hold ECO on the routed database: buffers and sizes from
+# the extracted wires, with an incremental route
 #
 # The estimates of global routing read some nets at half their routed
 # capacitance (trial t9: a scan-enable fanout net of 17 loads over 73 um,
@@ -7,7 +7,7 @@
 # 320), so no margin on the estimate covers them. This stage reads the
 # timing ECO's extraction (flow/eco.tcl, whose Vt swaps leave every wire as
 # it was), repairs slew and capacitance on it, upsizes the drivers of any
-# pin still over the limit, and routes only what changed. The session does
+# pin still over the limit, repairs hold, and routes only what changed. The session does
 # not extract, since extraction drops the router's patches from the
 # database.
 
@@ -134,6 +134,15 @@ for {set round 0} {$round < $eco_upsize_rounds} {incr round} {
     }
 }
 
+# Hold at FF on the extracted wires
+# The repair after global routing gives every path the flow's hold_margin,
+# but capture clocks come out of routing later than estimated there, most
+# on paths from the slices. What is left under routed_hold_margin is
+# repaired here, where the wires are known.
+puts "Before the hold repair: [corner_slacks]"
+repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+puts "After the hold repair: [corner_slacks]"
+
 # Legalise the new and resized cells around the others.
 set touched {}
 foreach inst [$block getInsts] {
@@ -180,21 +189,5 @@ dict for {name net} $nets {
 puts "Electrical ECO: [dict size $touched] new, resized or moved cells ($upsized upsized), [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt -verbose
 
-detailed_route -output_drc $out_dir/reports/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-set markers 0
-set report [open $out_dir/reports/eco_route_drc.rpt]
-foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-    }
-}
-close $report
-puts "Routing violations after the electrical ECO: $markers"
-set antenna_nets [check_antennas -report_file $out_dir/reports/eco_antennas.txt]
-if {$antenna_nets > 0} {
-    error "$antenna_nets nets break antenna rules, and the library has no diode to repair them"
-}
-if {![design_is_routed]} {
-    error "some nets are not routed after the electrical ECO"
-}
+route_and_check eco_route
 save_stage eco_route

@@ -99,3 +99,27 @@ proc read_shift_constraints {} {
 proc repair_electrical {args} {
     repair_design -slew_margin 20 -cap_margin 10 {*}$args
 }
+
+# Detailed routing, then its violations, antennas and open nets
+# The kit's technology LEF has no antenna rules and the library no diode, so
+# there is nothing to repair. The check stays so that a changed LEF shows up.
+proc route_and_check {name} {
+    set drc $::out_dir/reports/${name}_drc.rpt
+    detailed_route -output_drc $drc -droute_end_iter $::route_iterations -verbose 1
+    set markers 0
+    set report [open $drc]
+    foreach line [split [read $report] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $report
+    puts "Routing violations ($name): $markers"
+    set antenna_nets [check_antennas -report_file $::out_dir/reports/${name}_antennas.txt]
+    if {$antenna_nets > 0} {
+        error "$antenna_nets nets break antenna rules, and the library has no diode to repair them"
+    }
+    if {![design_is_routed]} {
+        error "some nets are not routed ($name)"
+    }
+}

@@ -145,11 +145,6 @@ set shift_input_setup_floor 150.0
 
 # Global routing
 set route_adjustment 0.25
-# The repair after global routing gives paths from the slices this hold
-# margin (ps), for the capture clocks' lateness after routing, where their
-# functional setup slack is at least the floor (ps).
-set slice_hold_margin 45
-set slice_hold_setup_floor 150.0
 # The repair after global routing splits longer nets (um). Trial r17's
 # sign-off read 325 ps of slew at SS against 320 on a two-pin net of 111 um
 # (a BUFx3 into one register), which the estimates read as 19.2 fF of wire
@@ -163,6 +158,12 @@ set eco_rounds 6
 set eco_setup_margin 5.0
 set eco_hold_margin 3.0
 set eco_hold_rounds 2
+# The electrical ECO (flow/eco_route.tcl) repairs hold at FF on the
+# extracted wires to this margin (ps). The repair after global routing keeps
+# hold_margin on every path: in run r18, paths from the slices lost 12.6 ps
+# of hold from the global-route estimate to extraction at the 95th
+# percentile, most of it in later capture clocks, and 19.7 ps at most.
+set routed_hold_margin 5.0
 # The electrical ECO (flow/eco_route.tcl) upsizes drivers of pins still over
 # the slew limit after its repair, one size a round.
 set eco_upsize_rounds 3
