@@ -41,6 +41,13 @@ set_input_delay {*}$scan_outside -min 0 $shift_inputs
 set_output_delay {*}$scan_outside -max 4000 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
 
+# Data inputs into scan flops
+# scan_en holds every scan flop on its SI input here, so a data input's path
+# into a D pin is never captured, and those paths are false in this mode.
+# The scan shift simulation flushes every chain with every scan flop's D at X.
+set_false_path -from [get_ports -filter "direction == input" {adc_* ovl_south_* axi_*}] \
+    -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == D"]
+
 # Resets
 # The reset pins stay asynchronous in shift mode and still only feed the first two stages of their
 # synchronizers. We keep the functional bounds on those wires and drop their hold checks.
