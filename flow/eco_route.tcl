@@ -135,10 +135,9 @@ for {set round 0} {$round < $eco_upsize_rounds} {incr round} {
 }
 
 # Hold at FF on the extracted wires
-# The repair after global routing gives every path the flow's hold_margin,
-# but capture clocks come out of routing later than estimated there, most
-# on paths from the slices. What is left under routed_hold_margin is
-# repaired here, where the wires are known.
+# The repairs before routing keep margins for the capture clocks' move in
+# routing, taken at the 95th percentile. What is left under
+# routed_hold_margin is repaired here, where the wires are known.
 puts "Before the hold repair: [corner_slacks]"
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 puts "After the hold repair: [corner_slacks]"

@@ -34,6 +34,37 @@ if {[info exists route_max_wire_length]} {
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 
+# Hold of paths from the slices
+# The builder's trees below the strip taps come out of routing later than
+# estimated here, and a path from a slice sees only its capture side move.
+# Such endpoints get slice_hold_margin where their functional setup slack is
+# at least slice_hold_setup_floor, and every other hold check is set aside
+# meanwhile.
+if {[info exists slice_hold_margin]} {
+    set slice_outputs [get_pins -of_objects [get_cells -filter "ref_name == $slice_master" *] -filter "direction == output"]
+    set pins [lmap path [find_timing_paths -through $slice_outputs -path_delay min -slack_max $slice_hold_margin \
+        -group_path_count 10000 -endpoint_path_count 1] {get_property $path endpoint}]
+    set ends {}
+    foreach pin $pins {
+        if {![get_property $pin is_port] && [get_property $pin slack_max] >= $slice_hold_setup_floor} {
+            dict set ends [get_full_name $pin] 1
+        }
+    }
+    set others {}
+    set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"]
+    foreach pin [concat [all_registers -data_pins] $macro_inputs] {
+        if {![dict exists $ends [get_full_name $pin]] && ![string match */clk [get_full_name $pin]]} {
+            lappend others $pin
+        }
+    }
+    set_false_path -hold -to $others
+    set_false_path -hold -to [all_outputs]
+    puts "Slice path endpoints: [dict size $ends] under $slice_hold_margin ps of hold, [llength $others] other pins set aside"
+    repair_timing -hold -hold_margin $slice_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+    unset_path_exceptions -hold -to $others
+    unset_path_exceptions -hold -to [all_outputs]
+}
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt -verbose
 check_placement -verbose

@@ -116,9 +116,14 @@ set clock_buffer_distance 40
 
 # Repair after the tree
 set setup_margin 15
-# Hold at FF into the slices read 11 ps worse in flat timing than at the top
-# in the first routed top, so the top repairs hold with more margin.
-set hold_margin 15
+# Hold margins come from run r18's loss of hold slack at FF from the global
+# route estimate to extraction, by the group that launches a path: at the
+# 95th percentile 4.7 ps from the input ports, 5.8 ps from top registers and
+# 12.6 ps from the slices (19.7 ps at most), most of the last in later
+# capture clocks. The flow keeps hold_margin on every path and
+# slice_hold_margin after global routing on paths from the slices, and the
+# electrical ECO repairs what is left on the extracted wires.
+set hold_margin 5
 # The resizer's default cap on hold buffers (20% of the instances) stopped
 # the repair after global routing of run r10 with hold misses of 18.6 ps at
 # FF into the SRAMs' data inputs, without a message; with 60% it closed them
@@ -145,6 +150,10 @@ set shift_input_setup_floor 150.0
 
 # Global routing
 set route_adjustment 0.25
+# The repair after global routing gives paths from the slices this hold
+# margin (ps) where their functional setup slack is at least the floor (ps).
+set slice_hold_margin 15
+set slice_hold_setup_floor 150.0
 # The repair after global routing splits longer nets (um). Trial r17's
 # sign-off read 325 ps of slew at SS against 320 on a two-pin net of 111 um
 # (a BUFx3 into one register), which the estimates read as 19.2 fF of wire
@@ -159,10 +168,7 @@ set eco_setup_margin 5.0
 set eco_hold_margin 3.0
 set eco_hold_rounds 2
 # The electrical ECO (flow/eco_route.tcl) repairs hold at FF on the
-# extracted wires to this margin (ps). The repair after global routing keeps
-# hold_margin on every path: in run r18, paths from the slices lost 12.6 ps
-# of hold from the global-route estimate to extraction at the 95th
-# percentile, most of it in later capture clocks, and 19.7 ps at most.
+# extracted wires to this margin (ps).
 set routed_hold_margin 5.0
 # The electrical ECO (flow/eco_route.tcl) upsizes drivers of pins still over
 # the slew limit after its repair, one size a round.
