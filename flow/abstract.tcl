@@ -1,7 +1,7 @@
 # Abstract views of a placed or routed level: LEF, and the Liberty model at one corner
 
 source flow/level_session.tcl
-set model_sdc $view_dir/abstract_$corner.sdc
+set model_sdc $view_dir/abstract_$view_name.sdc
 write_model_sdc $model_sdc
 
 if {$stage eq "placed"} {
@@ -17,12 +17,14 @@ if {$stage eq "placed"} {
 } else {
     load_routed_level $model_sdc
 }
-free_scan_ports
+if {$mode eq "func"} {
+    free_scan_ports
+}
 
 # The model is written before the clock port gets a driving cell below. Its
 # early view and derated checks come from flow/timing_view.tcl.
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
-if {$corner eq "SS"} {
+write_timing_model -library_name ${design}_$view_name -cell_name $design $view_dir/${design}_$view_name.lib
+if {$mode eq "func" && $corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
 
@@ -30,7 +32,7 @@ if {$corner eq "SS"} {
 # the mean latency from the clock pin to them. It is measured with the
 # top's trunk buffer driving the pin, since with an ideal pin the slice's
 # first clock stage read 100 ps faster than in flat timing.
-if {$stage ne "placed"} {
+if {$mode eq "func" && $stage ne "placed"} {
     if {[info exists ::env(CLOCK_PIN_DRIVER)]} {
         set_driving_cell -lib_cell $::env(CLOCK_PIN_DRIVER) -pin Y [get_ports $clock_port]
     }

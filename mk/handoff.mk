@@ -29,16 +29,22 @@ $(HANDOFF)/walnut_slice/done: $(SLICE)/final.gds $(SLICE)/final/abstract.done fl
 	done
 	touch $@
 
-$(HANDOFF)/walnut_rx/done: $(TOP)/final.gds $(HANDOFF)/walnut_slice/done flow/handoff.tcl flow/test_mode_case.tcl flow/abstract.tcl \
-		flow/timing_view.tcl flow/level_session.tcl
+# The top has views of its shift mode as well (walnut_rx_shift_CORNER.lib),
+# since that mode clocks every register from scan_clk through the clock
+# muxes. The slice's functional views serve both of its modes.
+$(HANDOFF)/walnut_rx/done: $(TOP)/final.gds $(HANDOFF)/walnut_slice/done flow/handoff.tcl flow/abstract.tcl \
+		flow/timing_view.tcl flow/level_session.tcl flow/test_mode_case.tcl
 	mkdir -p $(@D)
 	cp $(TOP)/final.gds $(@D)/walnut_rx.gds
 	cp $(TOP)/final.v $(@D)/walnut_rx.v
 	for corner in $(CORNERS); do \
-		DESIGN=walnut_rx STAGE=final VIEW_DIR=$(@D) CORNER=$$corner $(OPENROAD) -log $(@D)/model_$$corner.log \
-			flow/abstract.tcl > /dev/null || exit 1; \
-		DESIGN=walnut_rx STAGE=final VIEW_DIR=$(@D) CORNER=$$corner $(OPENROAD) -log $(@D)/views_$$corner.log \
-			flow/timing_view.tcl > /dev/null || exit 1; \
+		for mode in $(MODES); do \
+			name=$$([ $$mode = func ] || echo $${mode}_)$$corner; \
+			DESIGN=walnut_rx STAGE=final VIEW_DIR=$(@D) MODE=$$mode CORNER=$$corner $(OPENROAD) \
+				-log $(@D)/model_$$name.log flow/abstract.tcl > /dev/null || exit 1; \
+			DESIGN=walnut_rx STAGE=final VIEW_DIR=$(@D) MODE=$$mode CORNER=$$corner $(OPENROAD) \
+				-log $(@D)/views_$$name.log flow/timing_view.tcl > /dev/null || exit 1; \
+		done; \
 		cp $(TOP)/final.spef $(@D)/walnut_rx_$$corner.spef || exit 1; \
 	done
 	for mode in $(MODES); do \
@@ -64,15 +70,27 @@ $(HANDOFF)/read.log: $(HANDOFF)/walnut_slice/done $(HANDOFF)/walnut_rx/done targ
 	done
 	mv $@.part $@
 
-# Port paths of walnut_rx through its hand-off model against flat timing of
-# the same files, at SS and FF, for the hand-off record (a report)
+# Port groups of both levels through their hand-off views against flat
+# timing of the same files, setup at SS and hold at FF in both modes. Fails
+# when a group's views read more than 5 ps above flat timing or more than
+# 25 ps below it.
+MODEL_PORTS := $(HANDOFF)/model_ports
+
 .PHONY: model-ports
-model-ports: $(HANDOFF)/walnut_rx/done targets/model_ports.tcl
-	for view in model flat; do \
-		for corner in SS FF; do \
-			HANDOFF=$(HANDOFF) VIEW=$$view CORNER=$$corner sta -no_init -no_splash -exit -threads 2 \
-				targets/model_ports.tcl > $(HANDOFF)/model_ports_$${view}_$$corner.log 2>&1 || exit 1; \
+model-ports: $(HANDOFF)/walnut_slice/done $(HANDOFF)/walnut_rx/done targets/model_ports.tcl targets/model_ports_check.py
+	rm -rf $(MODEL_PORTS)
+	mkdir -p $(MODEL_PORTS)
+	for level in walnut_slice walnut_rx; do \
+		for mode in $(MODES); do \
+			for view in model flat; do \
+				for corner in SS FF; do \
+					log=$(MODEL_PORTS)/$${level}_$${mode}_$${view}_$$corner.log; \
+					LEVEL=$$level MODE=$$mode VIEW=$$view CORNER=$$corner HANDOFF=$(HANDOFF) OUT_DIR=$(MODEL_PORTS) \
+						sta -no_init -no_splash -exit -threads 4 targets/model_ports.tcl > $$log 2>&1 \
+						|| { tail -5 $$log; exit 1; }; \
+				done; \
+			done; \
 		done; \
 	done
-	grep -h ' setup ' $(HANDOFF)/model_ports_*.log | sort > $(HANDOFF)/model_ports.txt
-	cat $(HANDOFF)/model_ports.txt
+	python3 targets/model_ports_check.py --dir $(MODEL_PORTS) > $(MODEL_PORTS)/model_ports.txt; \
+		status=$$?; cat $(MODEL_PORTS)/model_ports.txt; exit $$status

@@ -1,102 +1,248 @@
-# Port paths of walnut_rx through its hand-off timing model against flat
-# timing of the same database, for the hand-off record (a report, not a
-# check)
-#
-# VIEW=model reads the late and early models (build/handoff/walnut_rx/
-# walnut_rx_CORNER.lib and _early.lib) as the one cell of a wrapper with the
-# same ports; VIEW=flat reads both levels' hand-off netlists and SPEFs. Both
-# get the same plain constraints: clocks at their ports, propagated (the
-# model holds its own tree), every input delay and output delay 0,
-# functional mode, and the functional constraints' 5% derates, which the
-# models' delays leave out. Prints the worst setup and hold slack of each
-# port group.
+# Worst slack of every port of one level, through its hand-off views or flat,
+# in one mode at one corner (targets/model_ports_check.py compares them)
 
+source targets/timing_results.tcl
+set design [setting LEVEL walnut_rx]
+set mode [setting MODE func]
+set view [setting VIEW model]
+set corner [setting CORNER SS]
+set handoff [setting HANDOFF build/handoff]
+set out_dir [setting OUT_DIR $handoff/model_ports]
+set dir $handoff/$design
 source flow/kit.tcl
-source flow/walnut_rx.tcl
+source flow/$design.tcl
+source flow/test_mode_case.tcl
 suppress_msg 1212
-set view $::env(VIEW)
-set corner $::env(CORNER)
-set handoff [expr {[info exists ::env(HANDOFF)] ? $::env(HANDOFF) : "build/handoff"}]
-set dir $handoff/walnut_rx
+file mkdir $out_dir
 
+# Clocks and port groups by level and mode
+# Every group gets the clock of its budgets in the mode's constraints. Scan
+# ports are held or unconstrained in the functional mode, so they form
+# groups in shift only, where every group is timed against scan_clk.
+set clock_inputs [dict get {walnut_slice {clk} walnut_rx {dsp_clk cfg_clk scan_clk}} $design]
+set clocks [dict get {
+    walnut_slice {
+        func {dsp_clk clk 941}
+        shift {scan_clk clk 10000}
+    }
+    walnut_rx {
+        func {dsp_clk dsp_clk 941 cfg_clk cfg_clk 1882}
+        shift {scan_clk scan_clk 10000}
+    }
+} $design $mode]
+set groups [dict get {
+    walnut_slice {
+        smp_data in {smp_*} dsp_clk {func shift}
+        reset in {rst_n} dsp_clk {func shift}
+        cap_raw in {cap_raw} dsp_clk {func shift}
+        rotator in {rot_*} dsp_clk {func shift}
+        taps in {tap_*} dsp_clk {func shift}
+        grad_control in {grad_snap grad_index*} dsp_clk {func shift}
+        scan_in in {scan_in*} scan_clk {shift}
+        dec_data out {dec_*} dsp_clk {func shift}
+        cap_data out {cap_data*} dsp_clk {func shift}
+        perr_data out {perr_data*} dsp_clk {func shift}
+        grad_data out {grad_data*} dsp_clk {func shift}
+        scan_out out {scan_out*} scan_clk {shift}
+    }
+    walnut_rx {
+        adc_data in {adc_*} dsp_clk {func shift}
+        ovl_south_data in {ovl_south_*} dsp_clk {func shift}
+        axi_in in {axi_*} cfg_clk {func shift}
+        dsp_reset in {dsp_rst_n} dsp_clk {func shift}
+        cfg_reset in {cfg_rst_n} cfg_clk {func shift}
+        scan_in in {scan_in*} scan_clk {shift}
+        ovl_north_data out {ovl_north_*} dsp_clk {func shift}
+        dec_data out {dec_*} dsp_clk {func shift}
+        axi_out out {axi_*} cfg_clk {func shift}
+        scan_out out {scan_out*} scan_clk {shift}
+    }
+} $design]
+set held [dict get {func {test_mode 0 scan_en 0 scan_in* 0} shift {test_mode 1 scan_en 1}} $mode]
+
+# The slice's functional views serve its shift mode as well: its clock pin
+# feeds one tree without gates or muxes, and the views keep the scan ports
+# free. The top's shift mode clocks every register from scan_clk through the
+# clock muxes, so it has views of its own.
+set view_name [dict get {walnut_slice {func {} shift {}} walnut_rx {func {} shift shift_}} $design $mode]$corner
+
+# Libraries and netlist
+# VIEW=model reads the level's late and early views as the one cell of a
+# wrapper with the level's ports. VIEW=flat reads the level's hand-off
+# netlist and SPEF, and the slices' where the level holds them.
 foreach vt {LVT RVT SLVT} {
     foreach lib [cell_libs $vt $corner] {
         read_liberty $lib
     }
 }
-read_liberty [macro_lib $sram_master $corner]
+if {[info exists sram_master]} {
+    read_liberty [macro_lib $sram_master $corner]
+}
+set netlist $dir/$design.v
 if {$view eq "model"} {
-    read_liberty -max $dir/walnut_rx_$corner.lib
-    read_liberty -min $dir/walnut_rx_${corner}_early.lib
+    foreach file [list $dir/${design}_$view_name.lib $dir/${design}_${view_name}_early.lib $netlist] {
+        if {![file readable $file]} {
+            error "$file is missing"
+        }
+    }
+    read_liberty -max $dir/${design}_$view_name.lib
+    read_liberty -min $dir/${design}_${view_name}_early.lib
+
     # Wrapper with the netlist's port declarations
-    set netlist [open $dir/walnut_rx.v]
-    set text [read $netlist]
-    close $netlist
+    set source [open $netlist]
+    set text [read $source]
+    close $source
     set declarations {}
-    set connections {}
+    set names {}
     foreach {- direction width name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $text] {
-        lappend declarations "$direction $width$name;"
-        lappend connections ".$name\($name\)"
+        lappend declarations " $direction $width$name;"
+        lappend names $name
     }
     if {![llength $declarations]} {
-        error "no port declaration read from $dir/walnut_rx.v"
+        error "no port declaration read from $netlist"
     }
-    set wrapper [open $dir/model_wrapper.v w]
-    puts $wrapper "module model_wrapper ([join [lmap c $connections {regsub {^\.(\w+).*} $c {\1}}] {, }]);"
+    set wrapper_file $out_dir/${design}_wrapper.v
+    set wrapper [open $wrapper_file w]
+    puts $wrapper "module ${design}_wrapper ([join $names {, }]);"
     puts $wrapper [join $declarations "\n"]
-    puts $wrapper "walnut_rx u_model ([join $connections {, }]);"
+    puts $wrapper " $design u_model ([join [lmap name $names {string cat .$name ( $name )}] {, }]);"
     puts $wrapper "endmodule"
     close $wrapper
-    read_verilog $dir/model_wrapper.v
-    link_design model_wrapper
+    read_verilog $wrapper_file
+    link_design ${design}_wrapper
 } else {
-    read_verilog $dir/walnut_rx.v
-    read_verilog $handoff/$slice_master/$slice_master.v
-    link_design walnut_rx
-    read_spef $dir/walnut_rx_$corner.spef
-    foreach slice [get_cells -filter "ref_name == $slice_master" *] {
-        read_spef -path [get_full_name $slice] $handoff/$slice_master/${slice_master}_$corner.spef
+    set spef $dir/${design}_$corner.spef
+    read_verilog $netlist
+    if {[info exists slice_master]} {
+        read_verilog $handoff/$slice_master/$slice_master.v
+    }
+    link_design $design
+    read_spef $spef
+    if {[info exists slice_master]} {
+        set slices [get_cells -filter "ref_name == $slice_master" *]
+        if {![llength $slices]} {
+            error "no instance of $slice_master in $netlist"
+        }
+        foreach slice $slices {
+            read_spef -path [get_full_name $slice] $handoff/$slice_master/${slice_master}_$corner.spef
+        }
     }
 }
 
-create_clock -name dsp_clk -period 941 [get_ports dsp_clk]
-create_clock -name cfg_clk -period 1882 [get_ports cfg_clk]
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-set_case_analysis 0 [get_ports scan_in*]
-# Propagated clocks in both views: with an ideal clock, OpenSTA takes the
-# model's own clock tree delay out of its arcs.
-set_propagated_clock [all_clocks]
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-if {$view eq "flat"} {
-    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$sram_master]
-    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$sram_master]
+# Constraints
+# Both views read one file: the mode's clocks, mode pins, derates, drivers
+# and loads, and every port delay 0 against its group's clock. In shift mode
+# it is read with the clock gates open, as the flow reads the shift
+# constraints.
+set sdc_file $out_dir/${design}_${mode}_$view.sdc
+set sdc [open $sdc_file w]
+foreach {clock port period} $clocks {
+    puts $sdc "create_clock -name $clock -period $period \[get_ports $port\]"
+    puts $sdc "set_clock_uncertainty -setup 28 \[get_clocks $clock\]"
+    puts $sdc "set_clock_uncertainty -hold 8 \[get_clocks $clock\]"
 }
-set groups {
-    adc_data {adc_* dsp_clk in} ovl_south_data {ovl_south_* dsp_clk in} axi_in {axi_* cfg_clk in}
-    ovl_north_data {ovl_north_* dsp_clk out} dec_data {dec_* dsp_clk out} axi_out {axi_* cfg_clk out}
+puts $sdc "set_propagated_clock \[all_clocks\]"
+dict for {pattern value} $held {
+    puts $sdc "set_case_analysis $value \[get_ports $pattern\]"
 }
-dict for {group setting} $groups {
-    lassign $setting pattern clock side
-    set ports [get_ports -filter "direction == [expr {$side eq "in" ? "input" : "output"}]" $pattern]
-    if {$side eq "in"} {
-        set_input_delay 0 -clock $clock $ports
-    } else {
-        set_output_delay 0 -clock $clock $ports
+puts $sdc "set_timing_derate -early 0.95"
+puts $sdc "set_timing_derate -late 1.05"
+if {[info exists sram_master]} {
+    puts $sdc "set_timing_derate -early -cell_delay 0.90 \[get_lib_cells */$sram_master\]"
+    puts $sdc "set_timing_derate -late -cell_delay 1.10 \[get_lib_cells */$sram_master\]"
+}
+puts $sdc "set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \[all_inputs\]"
+puts $sdc "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \[get_ports {$clock_inputs}\]"
+puts $sdc "set_load 5 \[all_outputs\]"
+set group_ports {}
+set other_mode_patterns {}
+foreach {group side patterns clock modes} $groups {
+    if {$mode ni $modes} {
+        lappend other_mode_patterns {*}$patterns
+        continue
     }
+    if {$mode eq "shift"} {
+        set clock scan_clk
+    }
+    set direction [expr {$side eq "in" ? "input" : "output"}]
+    set ports [get_ports -quiet -filter "direction == $direction" $patterns]
+    if {![llength $ports]} {
+        error "no $direction port in group $group ($patterns)"
+    }
+    dict set group_ports $group [lmap port $ports {get_full_name $port}]
+    dict set group_sides $group $side
+    set command [expr {$side eq "in" ? "set_input_delay" : "set_output_delay"}]
+    puts $sdc "$command 0 -clock $clock \[get_ports -filter \"direction == $direction\" {$patterns}\]"
 }
-dict for {group setting} $groups {
-    lassign $setting pattern clock side
-    set ports [get_ports -filter "direction == [expr {$side eq "in" ? "input" : "output"}]" $pattern]
-    set option [expr {$side eq "in" ? "-from" : "-to"}]
-    set figures {}
-    foreach delay {max min} {
-        set paths [find_timing_paths $option $ports -path_delay $delay -group_path_count 1]
-        if {![llength $paths]} {
-            error "no $delay path for $group"
+# The top's resets bound their wires to one period from the port, and drop
+# hold, in both modes.
+if {$design eq "walnut_rx"} {
+    puts $sdc "set_max_delay 941 -ignore_clock_latency -from \[get_ports dsp_rst_n\]"
+    puts $sdc "set_false_path -hold -from \[get_ports dsp_rst_n\]"
+    puts $sdc "set_max_delay 1882 -ignore_clock_latency -from \[get_ports cfg_rst_n\]"
+    puts $sdc "set_false_path -hold -from \[get_ports cfg_rst_n\]"
+}
+close $sdc
+if {$mode eq "shift"} {
+    read_sdc_gates_open $sdc_file
+    puts "Shift mode: test_mode held on $::held_loads loads, [llength $::released_enables] clock gate enables released"
+} else {
+    read_sdc $sdc_file
+}
+
+# Every port but the clock inputs, the held mode pins and the other mode's
+# groups belongs to one group.
+set grouped {}
+dict for {group names} $group_ports {
+    foreach name $names {
+        if {[dict exists $grouped $name]} {
+            error "$name is in groups [dict get $grouped $name] and $group"
         }
-        lappend figures [get_property [lindex $paths 0] slack] \
-            [get_full_name [get_property [lindex $paths 0] [expr {$side eq "in" ? "startpoint" : "endpoint"}]]]
+        dict set grouped $name $group
     }
-    puts [format "%-15s %-3s %-5s setup %8.1f ps (%s)  hold %8.1f ps (%s)" $group $corner $view {*}$figures]
 }
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set excluded [expr {$name in $clock_inputs}]
+    foreach pattern [concat [dict keys $held] $other_mode_patterns] {
+        if {[string match $pattern $name]} {
+            set excluded 1
+        }
+    }
+    if {!$excluded && ![dict exists $grouped $name]} {
+        error "port $name is in no group"
+    }
+}
+
+# Worst slack of every port, over its path groups
+proc port_slack {port side delay} {
+    set option [expr {$side eq "in" ? "-from" : "-to"}]
+    set paths [find_timing_paths $option $port -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+        return "-"
+    }
+    return [format %.2f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
+}
+set result_file $out_dir/${design}_${mode}_${view}_$corner.txt
+set result [open $result_file.partial w]
+dict for {group names} $group_ports {
+    set side [dict get $group_sides $group]
+    set worst {setup {- -} hold {- -}}
+    foreach name $names {
+        set port [get_ports $name]
+        set setup [port_slack $port $side max]
+        set hold [port_slack $port $side min]
+        puts $result "$group $name $setup $hold"
+        foreach check {setup hold} slack [list $setup $hold] {
+            lassign [dict get $worst $check] value
+            if {$slack ne "-" && ($value eq "-" || $slack < $value)} {
+                dict set worst $check [list $slack $name]
+            }
+        }
+    }
+    puts [format "%-15s %-5s %-5s %-2s setup %9s ps (%s)  hold %9s ps (%s)" $group $mode $view $corner \
+        {*}[dict get $worst setup] {*}[dict get $worst hold]]
+}
+close $result
+file rename -force $result_file.partial $result_file
+puts "Port slacks: $result_file"
