@@ -159,9 +159,20 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl flow/eco_shift.tcl flow/test_mode_
 
 # Then slew and capacitance are repaired on the ECO's extracted wires, and
 # what changed is routed again.
-$(TOP)/eco_route.odb: $(TOP)/eco.odb flow/eco_route.tcl flow/report.tcl constraints/walnut_rx.func.sdc \
-		flow/walnut_rx.tcl $(SETUP)
-	DESIGN=walnut_rx $(TIMED) $(@D)/logs/eco_route.time $(OPENROAD) -log $(@D)/logs/eco_route.log flow/eco_route.tcl
+# A detailed route that stops on a pin without an access point (DRT-1231)
+# runs again, up to three times, with the wires of that pin's cell removed.
+$(TOP)/eco_route.odb: $(TOP)/eco.odb flow/eco_route.tcl flow/eco_route_again.tcl flow/report.tcl \
+		constraints/walnut_rx.func.sdc flow/walnut_rx.tcl $(SETUP)
+	rm -f $(@D)/logs/eco_route_again*.log $(@D)/logs/eco_route_stops.log
+	DESIGN=walnut_rx $(TIMED) $(@D)/logs/eco_route.time $(OPENROAD) -log $(@D)/logs/eco_route.log flow/eco_route.tcl \
+		|| { log=$(@D)/logs/eco_route.log; \
+		for attempt in 1 2 3; do \
+			grep -q 'DRT-1231' $$log || exit 1; \
+			cat $$log >> $(@D)/logs/eco_route_stops.log; \
+			DESIGN=walnut_rx ROUTE_LOG=$(@D)/logs/eco_route_stops.log $(OPENROAD) \
+				-log $(@D)/logs/eco_route_again$$attempt.log flow/eco_route_again.tcl && exit 0; \
+			log=$(@D)/logs/eco_route_again$$attempt.log; \
+		done; exit 1; }
 
 $(TOP)/final.odb: $(TOP)/eco_route.odb flow/final.tcl flow/shift.tcl flow/test_mode_case.tcl flow/report.tcl \
 		constraints/walnut_rx.func.sdc constraints/walnut_rx.shift.sdc flow/walnut_rx.tcl $(SETUP)

@@ -189,35 +189,9 @@ puts "Electrical ECO: [dict size $touched] new, resized or moved cells ($upsized
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt -verbose
 
 # The router can stop on an untouched cell's pin that has no access point
-# beside a new cell (DRT-1231, trial t11: u_loop.index[1]_reg/SI). The wires
-# of that cell's nets are destroyed too, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {route_and_check eco_route} message]} {
-        break
-    }
-    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set log [open $out_dir/logs/eco_route.log]
-    set stops [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $log]]
-    close $log
-    if {![llength $stops]} {
-        error "$message, and no DRT-1231 line in the log"
-    }
-    set inst_name [lindex $stops end]
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst $inst_name]
-    }
-    if {$inst eq "NULL"} {
-        error "$message (no instance $inst_name)"
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "Detailed route stopped at $inst_name (DRT-1231); its nets' wires destroyed, route attempt [expr {$attempt + 1}]"
-}
+# beside a new cell (DRT-1231, trial t11: u_loop.index[1]_reg/SI), which ends
+# the session. The database before the detailed route is kept, so that
+# flow/eco_route_again.tcl can route it again.
+save_stage eco_route_unrouted
+route_and_check eco_route
 save_stage eco_route
