@@ -182,6 +182,15 @@ if {$design eq "walnut_rx"} {
     puts $sdc "set_max_delay 1882 -ignore_clock_latency -from \[get_ports cfg_rst_n\]"
     puts $sdc "set_false_path -hold -from \[get_ports cfg_rst_n\]"
 }
+# The top's shift constraints declare the data inputs' paths into scan
+# flops' D pins false, since scan_en holds every scan flop on SI. The top's
+# shift views hold no such arc.
+if {$design eq "walnut_rx" && $mode eq "shift"} {
+    puts $sdc {set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] -filter "name == D"]}
+    puts $sdc {if {[llength $scan_data_pins]} {
+    set_false_path -from [get_ports -filter "direction == input" {adc_* ovl_south_* axi_*}] -to $scan_data_pins
+}}
+}
 close $sdc
 if {$mode eq "shift"} {
     read_sdc_gates_open $sdc_file
