@@ -45,8 +45,9 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 # scan_en holds every scan flop on its SI input here, so a data input's path
 # into a D pin is never captured, and those paths are false in this mode.
 # The scan shift simulation flushes every chain with every scan flop's D at X.
+# Before scan insertion the scan flops are still DFFHQN, and none is left after.
 set_false_path -from [get_ports -filter "direction == input" {adc_* ovl_south_* axi_*}] \
-    -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == D"]
+    -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* || ref_name =~ DFFHQN*" *] -filter "name == D"]
 
 # Resets
 # The reset pins stay asynchronous in shift mode and still only feed the first two stages of their
