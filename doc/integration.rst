@@ -2,8 +2,9 @@ Integration notes
 =================
 
 These notes are for the chip team that places the 28 copies of Walnut-RX.
-Figures are those of run r18, the clean ``make signoff`` at commit 69d530f
-that gave SIGNOFF PASS at both levels, unless another run is named.
+Figures are those of run r19, the clean ``make signoff`` of commit 9179adf
+that gave SIGNOFF PASS at both levels (release 1.1), unless another run is
+named.
 
 Views
 -----
@@ -22,9 +23,11 @@ LEVEL.lef          abstract: outline, signal pins on their sides and
                    layers, obstructions on every layer the level uses (the
                    slice up to M5, the top up to M9), and the top's VDD and
                    VSS pins on its M9 straps (its M8 straps are obstruction)
-LEVEL_SS.lib, _TT, Liberty timing models at each corner, from the routed
-_FF                database with its extracted parasitics, one corner a
-                   session. Each arc carries its latest delay only
+LEVEL_SS.lib, _TT, late timing views at each corner: every arc from the
+_FF                routed database with its extracted parasitics, the
+                   clock-to-output arcs at their latest delay
+LEVEL_SS_early.lib early timing views: the same arcs, with every
+and _TT, _FF       clock-to-output at its output's own earliest delay
 LEVEL.v            the final netlist, scan flops and chains included
 LEVEL_SS.spef, _TT the extracted parasitics. The kit's extraction rules have
 _FF                one RC corner, so the three files are one extraction
@@ -34,23 +37,39 @@ LEVEL.shift.sdc    every figure resolved; they read in plain OpenSTA with
 ================== ========================================================
 
 The slice's LEF and Liberty are the views that the top was built and signed
-off against (its Liberty also has arcs for the scan ports). The top's
-models are written from its functional constraints without the drivers'
-cells, so they hold no arcs for the scan ports, which the functional mode
-holds constant. The resolved SDCs name, as the reference of every port
-budget, the register nearest the mean clock arrival at SS; sign-off picks
-that register again at each corner.
+off against. Both levels' views are written one corner a session from the
+functional constraints without drivers' cells or output loads, with the
+scan ports freed, so they also hold the scan ports' arcs.
 
-The models are optimistic. Run h01 compared walnut_rx's model with flat
-timing of the same files, with every port delay 0 and propagated clocks
-(record "Hand-off views and release 1.0"): through the model, the port
-groups read 8 to 49 ps more setup slack and 15 to 58 ps more hold slack
-than in flat timing, at SS and FF. The flat session applied the functional
-constraints' derates (0.95 early, 1.05 late) and the model session none,
-which accounts for part of the difference; the rest is the model's one
-table per arc. Time the copies at the chip level with the models' early
-delays derated (the top uses 0.80 on the slice's views) and late delays
-derated by at least 1.05, or read the netlists and SPEF flat.
+Read each corner's late view for setup and its early view for hold (in
+OpenSTA, ``read_liberty -max`` and ``read_liberty -min``), and derate both
+like any cell, by the chip's on-chip variation (the block uses 0.95 early
+and 1.05 late). The clock-to-output arcs carry no derate of their own. The
+setup and hold checks at the inputs already hold the level's own 5%
+(late data and early clock for setup, early data and late clock for hold),
+since a timer does not derate a check arc; add nothing to them. No further
+derate is needed. Run h02 timed every port group of both levels and modes
+through these views and flat, with the same files, constraints and derates
+(``make model-ports``; record "Early timing views, hold after routing and
+release 1.1"): the slice's groups lay within 4.4 ps above and 2.4 ps below
+flat timing, and the top's within 1.0 ps, except the top's scan_in in the
+shift mode, whose setup at 10 ns read 20.2 ps above flat through the
+slices' scan inputs. A view times each clock-to-output into the whole
+capacitance of the net it drives, so on a long net it reads later than
+flat timing: read hold on long nets from these ports flat.
+
+A tool that reads one Liberty per corner should take the late views at SS
+and TT and the early view at FF, as this block's sign-off does. Setup at
+FF and hold at SS and TT through a level's ports are then read with
+one-sided views; flat timing of both levels (``make flat-timing``) times
+every mode at every corner.
+
+The resolved SDCs name, as the reference of every port budget, the
+register nearest the mean clock arrival at SS; sign-off picks that register
+again at each corner. The shift SDC holds test_mode on every load of its
+tree except the regional clock gates' test enables, as its comments say,
+because OpenSTA passes no rising edge through a clock gate whose test
+enable is held at 1.
 
 Stacking
 --------
@@ -105,16 +124,15 @@ Every port budget counts from the mean clock arrival at the block's own
 registers, not from the clock port. The figures therefore hold only if the
 neighbouring registers (the ADC demultiplexer, the copies above and below,
 the FEC decoder and the AXI fabric) are clocked at the same insertion delay
-as this block's registers. Sign-off reads the mean clock arrival at the
-registers that it times, from which the budgets count, as 357, 280 and
-240 ps for dsp_clk and 360, 283 and 242 ps for cfg_clk at SS, TT and FF on
-the signed-off layout of run r18. The earlier signed-off layout of run r13
-had a shallower tree: 299, 231 and 195 ps for dsp_clk and 302, 238 and
-204 ps for cfg_clk.
+as this block's registers. The budgets count from the register nearest
+the mean clock arrival at the registers that sign-off times: at FF in run
+r19, 235.7 ps for dsp_clk and 239.7 ps for cfg_clk. The tables below give
+the arrivals at every corner. Release 1.0's layout (run r18) read 357, 280
+and 240 ps for dsp_clk at SS, TT and FF.
 
 Every gated region's registers are clocked at these latencies, in flat
 timing of both levels' final netlists and SPEF (``make clock-regions``;
-``runs/r18_clock_regions.txt``). Each region is the set of registers behind
+``runs/r19_clock_regions.txt``). Each region is the set of registers behind
 one regional clock gate; registers with no gate are always-on, and the
 SRAMs' clock pins, one spine stage above their taps, are the earliest of
 the capture region.
@@ -124,15 +142,15 @@ Late arrival from the clock port, functional mode (dsp_clk, and cfg_clk for its 
 ============== ====================== ====================== ======================
 region         SS                     TT                     FF
 ============== ====================== ====================== ======================
-always-on      367.6 to 389.7 (22.0)  282.7 to 304.4 (21.7)  235.3 to 258.8 (23.4)
-io             368.8 to 391.8 (23.0)  284.9 to 303.2 (18.3)  240.1 to 257.6 (17.5)
-loop           371.9 to 402.7 (30.8)  291.7 to 319.0 (27.3)  249.1 to 276.5 (27.5)
-capture, SRAMs 336.2 to 393.3 (57.2)  260.1 to 307.4 (47.4)  219.2 to 262.5 (43.3)
-slice 0        372.0 to 388.2 (16.2)  287.3 to 301.2 (13.9)  241.5 to 254.2 (12.7)
-slice 1        370.5 to 386.7 (16.2)  285.7 to 299.6 (13.9)  239.9 to 252.6 (12.7)
-slice 2        373.3 to 389.5 (16.2)  287.1 to 301.0 (13.9)  240.4 to 253.2 (12.7)
-slice 3        373.5 to 389.7 (16.2)  287.6 to 301.5 (13.9)  241.0 to 253.7 (12.7)
-cfg_clk        379.7 to 395.4 (15.7)  297.5 to 310.2 (12.7)  253.9 to 264.9 (10.9)
+always-on      361.0 to 390.0 (29.0)  277.6 to 304.8 (27.1)  231.9 to 259.0 (27.1)
+io             362.2 to 391.1 (28.8)  279.8 to 304.8 (25.0)  235.8 to 260.1 (24.3)
+loop           352.8 to 402.7 (50.0)  275.4 to 314.3 (38.9)  234.7 to 267.7 (33.0)
+capture, SRAMs 325.6 to 388.4 (62.8)  251.8 to 304.8 (53.0)  212.2 to 261.5 (49.3)
+slice 0        364.7 to 380.9 (16.2)  282.3 to 296.1 (13.9)  237.9 to 250.6 (12.7)
+slice 1        363.4 to 379.6 (16.2)  281.4 to 295.2 (13.9)  236.7 to 249.4 (12.7)
+slice 2        364.5 to 380.7 (16.2)  282.2 to 296.1 (13.9)  237.5 to 250.2 (12.7)
+slice 3        365.8 to 382.0 (16.2)  283.2 to 297.1 (13.9)  238.8 to 251.6 (12.7)
+cfg_clk        376.8 to 389.8 (13.0)  295.1 to 305.1 (10.1)  251.8 to 260.2 (8.4)
 ============== ====================== ====================== ======================
 
 Late arrival from the clock port, shift mode (scan_clk), min to max (skew), ps:
@@ -140,21 +158,20 @@ Late arrival from the clock port, shift mode (scan_clk), min to max (skew), ps:
 ============== ====================== ====================== ======================
 region         SS                     TT                     FF
 ============== ====================== ====================== ======================
-always-on      567.2 to 589.3 (22.0)  433.4 to 455.1 (21.7)  358.9 to 382.3 (23.4)
-io             568.4 to 591.4 (23.0)  435.6 to 453.9 (18.3)  363.7 to 381.2 (17.5)
-loop           571.5 to 602.3 (30.8)  442.4 to 469.7 (27.3)  372.6 to 400.1 (27.5)
-capture, SRAMs 535.8 to 592.9 (57.2)  410.8 to 458.1 (47.4)  342.8 to 386.1 (43.3)
-slice 0        571.6 to 587.8 (16.2)  438.0 to 451.9 (13.9)  365.1 to 377.8 (12.7)
-slice 1        570.1 to 586.3 (16.2)  436.4 to 450.3 (13.9)  363.5 to 376.2 (12.7)
-slice 2        572.9 to 589.1 (16.2)  437.8 to 451.7 (13.9)  364.0 to 376.8 (12.7)
-slice 3        573.1 to 589.4 (16.2)  438.3 to 452.2 (13.9)  364.6 to 377.3 (12.7)
-cfg_clk        579.1 to 594.8 (15.7)  448.0 to 460.7 (12.7)  377.4 to 388.3 (10.9)
+always-on      556.4 to 585.3 (29.0)  424.6 to 451.7 (27.1)  351.4 to 378.6 (27.1)
+io             557.6 to 586.4 (28.8)  426.8 to 451.8 (25.0)  355.3 to 379.7 (24.3)
+loop           548.1 to 598.1 (50.0)  422.4 to 461.3 (38.9)  354.2 to 387.2 (33.0)
+capture, SRAMs 520.9 to 583.8 (62.8)  398.7 to 451.8 (53.0)  331.7 to 381.0 (49.3)
+slice 0        560.1 to 576.3 (16.2)  429.2 to 443.1 (13.9)  357.4 to 370.2 (12.7)
+slice 1        558.8 to 575.0 (16.2)  428.3 to 442.2 (13.9)  356.2 to 369.0 (12.7)
+slice 2        559.8 to 576.1 (16.2)  429.2 to 443.1 (13.9)  357.0 to 369.8 (12.7)
+slice 3        561.2 to 577.4 (16.2)  430.2 to 444.0 (13.9)  358.3 to 371.1 (12.7)
+cfg_clk        571.9 to 584.9 (13.0)  441.9 to 451.9 (10.1)  371.3 to 379.6 (8.4)
 ============== ====================== ====================== ======================
 
 In the shift mode scan_clk reaches every register through both clock
-muxes, about 200 ps later than dsp_clk at SS; its mean arrival at the
-registers, from which the shift-mode budgets count, is 546, 422 and 356 ps
-at SS, TT and FF. Sign-off's mean arrivals are taken midway between the
+muxes, about 195 ps later than dsp_clk at SS, and the shift-mode budgets
+count from the register nearest its mean arrival. Sign-off's mean arrivals are taken midway between the
 early and late arrival at each register, and the tables give the late one.
 
 ====================== ============= ===================
@@ -198,7 +215,7 @@ feeds copy ``b + 1``'s ``scan_in[i]``, so a stack of seven has 20 chains of
 4,935 (top) and 7,959 (slice) flops. ``scan_out`` is held low unless
 ``test_mode`` is high. Scan shift was simulated at zero delay only (a flush
 of every chain of one copy, at both levels); shift timing is signed off at
-scan_clk's 10 ns, with hold at FF of +1.6 ps at worst inside a copy.
+scan_clk's 10 ns, with hold at FF of +4.6 ps at worst inside a copy.
 
 Power
 -----
@@ -212,17 +229,17 @@ Static IR drop at the workload's power (TT), from sign-off's analysis:
 ========= ============ ============ ==========
 rail      walnut_rx    walnut_slice sum
 ========= ============ ============ ==========
-VDD       2.25%        0.29%        2.54%     
+VDD       2.25%        0.29%        2.53%     
 VSS       2.09%        0.26%        2.35%     
 limit     2.5%         0.5%         3%
 ========= ============ ============ ==========
 
 The top's analysis counts each SRAM at 6.99 mW, above the 4 mW that the
 requirements count per SRAM (its sign-off configuration adds 4 mW to the
-SRAM's Liberty power, which is typical-only and an estimate). The slices count with their own runs' power. Full
-load is 178.6 mW at TT in sign-off (each slice 34.28 mW); with every
-regional clock gate closed it falls to 2.60% of the standard cells' full
-load (zero-delay activity; an estimate).
+SRAM's Liberty power, which is typical-only and an estimate). The slices
+count with their own runs' power. Full load is 177.7 mW at TT in sign-off
+(each slice 34.28 mW); with every regional clock gate closed it falls to
+2.43% of the standard cells' full load (zero-delay activity; an estimate).
 
 What was not checked, and what is an estimate
 ---------------------------------------------
@@ -232,8 +249,8 @@ What was not checked, and what is an estimate
   cell is empty in the GDS.
 - Power and idle power come from zero-delay activity, so glitch power is
   left out.
-- The hand-off models carry one table per arc, from the latest delay (see
-  Views).
+- Through a level's ports, setup at FF and hold at SS and TT rest on
+  one-sided views in a tool that reads one Liberty a corner (see Views).
 - The kit has no LVS deck: sign-off traced the GDS's metal to the cells'
   pins, and extracted no device.
 - Scan was simulated at zero delay; shift timing rests on static timing at

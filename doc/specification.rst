@@ -423,16 +423,13 @@ the budgets of the ports assume that the neighbouring blocks' registers are
 clocked at the same insertion delay. The integration notes state that latency
 for each corner.
 
-The top is timed against the slice's timing views, which give each arc from
-the clock pin one delay, that of the latest path. A slice's earliest
-clock-to-output is down to 0.85 of it (0.851 at SS, 0.860 at TT and 0.864 at
-FF on the routed slice), so the top's constraints derate the views' early
-delays to 0.80 in place of the block-wide 0.95, and the hold of every path
-from a slice into the top is checked against its earliest launch. The
-abstract step writes the lowest ratio at each corner, and the top's tree step
-stops if the derate does not cover it with the 5% of on-chip variation.
-Flat timing of both netlists reads the slices' own cells and needs no such
-allowance.
+The top is timed against the slice's timing views, a late and an early one
+at each corner. The late view gives each clock-to-output its latest delay
+and the early view that output's own earliest delay, both without on-chip
+variation, which the top adds at 5% as for any cell. The input checks of
+both views already hold the slice's own 5%, since a timer does not derate a
+check. The top reads the late view for setup and the early one for hold.
+Flat timing of both netlists reads the slices' own cells.
 
 RUN sequence and regional gates
 -------------------------------

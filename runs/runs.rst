@@ -61,3 +61,14 @@ slice's core or the top's die.
    h01, "top, slice", 0c29424, "make handoff on r18's build; views read back in plain OpenSTA; model against flat timing", +11.6, --, --, --, --, --, --, "Hand-off views and release 1.0"
    v1, slice, 24816f8, "signoff run --release on r18's build; SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Hand-off views and release 1.0"
    v1, top, 24816f8, "signoff run --release on r18's build; SIGNOFF PASS", +11.6, 0, +1.6 (FF), 0, 0, "13,695", "67,791", "Hand-off views and release 1.0"
+   x3, top, b90e6e7, "sign-off's constrained, exceptions and sdc on r18's build with a hold-only false path from the data inputs into scan flops in the shift mode; constrained fails (port_hold)", --, --, --, --, --, --, --, "Early timing views, hold after routing and release 1.1"
+   x3b, top, b90e6e7, "the same with a full false path; constrained, exceptions and sdc pass", --, --, --, --, --, --, --, "Early timing views, hold after routing and release 1.1"
+   x4, top, 67b49c7, "sign-off's timing checks on r18's layouts through the new late and early slice views; pass", +14.7, 0, +1.6 (FF), --, --, "13,695", "67,791", "Early timing views, hold after routing and release 1.1"
+   t11, top, 42ad729, "trial from r18's placement with the new views and hold margins; stopped twice in the electrical ECO's detailed route (DRT-1231), routed on the retry of eco_route_again.tcl", --, --, --, --, --, "13,695", "67,791", "Early timing views, hold after routing and release 1.1"
+   r19, slice, 9179adf, "clean make signoff (started at 42ad729, see the record); SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Early timing views, hold after routing and release 1.1"
+   r19, top, 9179adf, "clean make signoff; SIGNOFF PASS, OWN CHECKS PASS; 2,128 hold buffers", +16.3, 0, +4.4 (FF), 0, 0, "13,695", "67,791", "Early timing views, hold after routing and release 1.1"
+   h02, "top, slice", 4dbf639, "make handoff, model-ports (9bd38a1), view-hold, worst-paths, clock-regions on r19's build; views within +4.4 and -2.4 ps of flat in 39 of 40 groups, the top's shift scan_in setup +20.2 ps", --, --, --, --, --, --, --, "Early timing views, hold after routing and release 1.1"
+   h02b, top, 4dbf639, "scratch: 4dbf639's slice views of r19's slice and the top's shift views on them; scan_in setup +2.6 ps", --, --, --, --, --, --, --, "Early timing views, hold after routing and release 1.1"
+   v2, slice, 9179adf, "signoff run --release on r19's build; SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Early timing views, hold after routing and release 1.1"
+   v2, top, 9179adf, "signoff run --release on r19's build; SIGNOFF PASS", +16.3, 0, +4.4 (FF), 0, 0, "13,695", "67,791", "Early timing views, hold after routing and release 1.1"
+   v3, top, 1672f50, "signoff run --release on r19's build with the shift constraints that also read on the synthesized netlist; SIGNOFF PASS", +16.3, 0, +4.4 (FF), 0, 0, "13,695", "67,791", "Early timing views, hold after routing and release 1.1"

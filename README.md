@@ -8,67 +8,90 @@ slices and decodes the precoded duobinary, and delivers 32 bits. It is built
 as a top, `walnut_rx`, over four copies of one hardened partition,
 `walnut_slice`, with four 256x64 capture SRAMs and AXI4-Lite registers.
 
-<img src="runs/r18_walnut_rx_final.png" width="260" alt="walnut_rx routed, run r18">
+<img src="runs/r19_walnut_rx_final.png" width="260" alt="walnut_rx routed, run r19">
 
-*walnut_rx routed (run r18): the four slices in a column, slice 0 at the
+*walnut_rx routed (run r19): the four slices in a column, slice 0 at the
 south, and the SRAMs and the top's logic in the east strip.*
 
 ## Status
 
-**Release 1.0.** `signoff run --release` gave SIGNOFF PASS at walnut_slice
-and at walnut_rx (run v1, record "Hand-off views and release 1.0") on the
-build of run r18, the clean `make signoff` at commit 69d530f that rebuilt
-both levels to GDS and gave SIGNOFF PASS at walnut_slice (27 checks passed)
-and at walnut_rx (29 passed), with every own check passing (`OWN CHECKS
-PASS`; record "Electrical ECO and clean sign-off run r18"). The figures
-below come from that build. `make handoff` built the views of both levels
-from it (run h01).
+**Release 1.1.** `signoff run --release` gave SIGNOFF PASS at walnut_slice
+(run v2) and at walnut_rx (run v3) on the build of run r19, the clean `make signoff`
+that rebuilt both levels to GDS from an empty build folder and gave
+SIGNOFF PASS at walnut_slice (27 checks passed) and at walnut_rx (29
+passed), with every own check passing (`OWN CHECKS PASS`; record "Early
+timing views, hold after routing and release 1.1"). The run started at
+commit 42ad729; while the top was in detailed routing, the worktree moved
+to commit 9179adf, which changes only `flow/eco_route.tcl` (a retry for a
+router stop that r19 did not meet), before that stage read it. Every file
+that the run read is therefore 9179adf's. The figures below come from that
+build, and `make handoff` built the views of both levels from it (run h02)
+with the view writer of commit 4dbf639. Run v3 read the shift constraints
+of commit 1672f50, which also name the scan flops' pre-insertion cells so
+that they read on the synthesized netlist; on r19's netlist they select the
+same pins. `make signoff` at commit 9179adf rebuilds r19's layouts; the
+later commits change the view writer, the electrical ECO's router retry and
+those constraints, which a clean run has not yet built.
 
-Since 69d530f the commits change no design, constraint or flow stage: they
-add run records, documents, the worst-path listing, the clock report per
-gated region (`make clock-regions`, which shares its clock-path procedures
-with the clock targets, whose output on r18 is unchanged line for line),
-the hand-off views (`make handoff`, `make model-ports`), and a line in
-walnut_rx's sign-off configuration that sets the 4 mW per SRAM that the IR
-analysis already counted (each SRAM at 6.99 mW in r18's run and in v1).
+Against release 1.0 (run r18, commit 69d530f; its record gives how it was
+built, and `make signoff` at that commit rebuilds it):
 
-Closed: sign-off of both levels at their targets, from one clean run; the
-hand-off views; clock figures per gated region; the integration notes.
-Open (see the list below): thin timing margins at the top, the number of
-hold buffers, timing models that carry only the latest delay, and the
-slice's size against the plan.
+- The slices' timing views give each output its own earliest
+  clock-to-output in an early view beside the late one, and their input
+  checks carry the slice's own on-chip variation. The top reads them with
+  `-min` and `-max`, sign-off takes the early view at FF, and the 0.80
+  early derate is gone.
+- The top repairs hold with margins from the measured spread between the
+  global-route estimate and extraction (5 ps, and 15 ps on paths from the
+  slices, in place of 15 and 45 ps), and again on the routed, extracted
+  database in the electrical ECO.
+- In the shift mode, the data inputs' paths into scan flops' D pins are
+  false, since scan_en holds every scan flop on SI.
+- The top's hold buffers fell from 5,979 to 2,128 (435.9 to 155.1 um2 of
+  cells, 856 to 290 nW of leakage at TT), its placed cells from 23,399 to
+  19,507, and its full-load power from 178.6 to 177.7 mW. Setup at SS rose
+  from +11.6 to +16.3 ps, hold at FF from +1.6 to +4.4 ps.
+- The hand-off views of both levels lie within 4.4 ps above and 2.4 ps
+  below flat timing in every port group and mode but one (run h02, `make
+  model-ports`), and the shift SDC reads in plain OpenSTA with every
+  register clocked and sign-off's worst slacks.
 
-Earlier clean runs: r13 (commit cc54609) passed at both levels; r15
-(commit cd4f731) passed at walnut_slice and failed at walnut_rx (hold, clock
-slew and one data slew). The fixes after r15 were tried on r15's placed top
-in trials t6 to t10 (records "Top trials t6 to t9: long nets, slice views
-and hold after routing" and r18's); r18 rebuilt exactly t10's layout.
+Missed, with the causes in the open items: the two groups of hold buffers
+launched by the slices hold 842 (SRAM inputs 302, top registers 540)
+against at most 800, which trial t11 on r18's placement met with 722; and
+through the top's shift-mode views scan_in's setup reads 20.2 ps above flat
+timing, against at most 5 ps.
 
-The figures below are those of r18 unless a run is named.
+Earlier clean runs: r18 (commit 69d530f, release 1.0) and r13 (cc54609)
+passed at both levels; r15 (cd4f731) failed at walnut_rx.
+
+The figures below are those of r19 unless a run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (sustained workload) | 32 bits per cycle | 32.00 | r18 sign-off |
+| throughput (sustained workload) | 32 bits per cycle | 32.00 | r19 sign-off |
 | latency, adc_data to dec_data | fixed, 11 cycles | 11, checked in every bench run | s05 |
 | mutants caught | 85% of all, 70% of control | slice 30 of 30 (control 20 of 20) with its own bench, 29 of 30 (19 of 20) by the top's bench alone; top 29 of 30 (19 of 20), whose two survivors are unreachable at its ports (proofs) | s08, s09, f01 |
 | line and branch coverage | 90% | slice 100% and 100%, top 99.4% and 99.3% | s07 |
-| slice sign-off | SIGNOFF PASS | PASS (setup +31.4 ps at SS, hold +5.1 ps at FF) | r18 |
-| top sign-off | SIGNOFF PASS | PASS (setup +11.6 ps at SS, hold +1.6 ps at FF; worst slew 310.8 ps at SS against 320) | r18 |
-| flat timing, both levels | no violation | setup +14.7 ps at SS, hold +1.6 ps at FF, func and shift (48 of 48) | r18 |
-| dsp_clk insertion delay | at most 595 ps | 402.7 ps (flat, SS) | r18 |
-| skew in a slice, block-wide | 80 ps, 100 ps | 16.2 ps, 66.5 ps (flat, SS) | r18 |
-| slice clock pins | within 20 ps | 2.8 ps (flat, SS) | r18 |
-| cfg_clk insertion, skew, skew to dsp_clk at crossings | 595, 100, 100 ps | 395.4, 15.7, 52.7 ps (flat, SS) | r18 |
-| clock-gate enable timing (flat, propagated clocks, no exception on an enable) | no violation | setup +42.7 ps at SS, hold +429.7 ps at FF (func); shift setup over 9 ns, hold +429.7 ps | r18 |
-| idle power, all regional gates closed | at most 15% of full load | 2.60% (3.78 of 145.48 mW at TT, activity of the sustained workload on the final netlists without delays, SRAMs apart; an estimate) | r18 |
-| full-load power (sign-off, TT, workload) | none | 178.6 mW at the top with 34.28 mW for each slice (zero-delay activity; the SRAMs' from their typical-only Liberty; an estimate) | r18 |
-| slice utilization | 62% | 67.9% after routing (62.3% at floorplan) | r18 |
-| channels between slices | at most 12 um | 10.02 um | r18 |
-| SLVT share | at most 32% per level | slice 5.60%, top 3.17% | r18 |
-| static IR drop | 3% per rail, 2.5% top and 0.5% slice | slice 0.29% and 0.26%, top 2.25% and 2.09%, sum 2.54% and 2.35% (VDD, VSS; each SRAM counted at 6.99 mW, an estimate) | r18 |
-| outline | 11,380 um2 slice, 67,800 um2 top | 11,371 um2 and 67,791 um2 | r18 |
-| slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r18 |
-| top size | 13,000 cells planned | 13,695 after synthesis, 23,399 placed (5,979 hold buffers) | r18 |
+| slice sign-off | SIGNOFF PASS | PASS (setup +31.4 ps at SS, hold +5.1 ps at FF) | r19 |
+| top sign-off | SIGNOFF PASS | PASS (setup +16.3 ps at SS, hold +4.4 ps at FF; worst slew 276 ps at SS against 320) | r19 |
+| flat timing, both levels | no violation | setup +15.4 ps at SS, hold +3.6 ps at FF (func) and +4.6 ps (shift), 48 of 48 | r19 |
+| dsp_clk insertion delay | at most 595 ps | 402.7 ps (flat, SS) | r19 |
+| skew in a slice, block-wide | 80 ps, 100 ps | 16.2 ps, 77.2 ps (flat, SS) | r19 |
+| slice clock pins | within 20 ps | 2.7 ps (flat, SS) | r19 |
+| cfg_clk insertion, skew, skew to dsp_clk at crossings | 595, 100, 100 ps | 389.8, 13.0, 55.4 ps (flat, SS) | r19 |
+| clock-gate enable timing (flat, propagated clocks, no exception on an enable) | no violation | setup +65.8 ps at SS, hold +434.8 ps at FF (func); shift setup over 9 ns, hold +434.8 ps | r19 |
+| idle power, all regional gates closed | at most 15% of full load | 2.43% (3.51 of 144.64 mW at TT, activity of the sustained workload on the final netlists without delays, SRAMs apart; an estimate) | r19 |
+| full-load power (sign-off, TT, workload) | none | 177.7 mW at the top with 34.28 mW for each slice (zero-delay activity; the SRAMs' from their typical-only Liberty; an estimate) | r19 |
+| top hold buffers | at most 3,000, at most 800 launched by the slices | 2,128; 842 launched by the slices (missed) | r19 |
+| hand-off views against flat timing | 5 ps above to 25 ps below, every port group | +4.4 to -2.4 ps in 39 of 40 groups; the top's shift-mode scan_in setup +20.2 ps (missed) | h02 |
+| slice utilization | 62% | 67.9% after routing (62.3% at floorplan) | r19 |
+| channels between slices | at most 12 um | 10.02 um | r19 |
+| SLVT share | at most 32% per level | slice 5.60%, top 3.72% | r19 |
+| static IR drop | 3% per rail, 2.5% top and 0.5% slice | slice 0.29% and 0.26%, top 2.25% and 2.09%, sum 2.53% and 2.35% (VDD, VSS; each SRAM counted at 6.99 mW, an estimate) | r19 |
+| outline | 11,380 um2 slice, 67,800 um2 top | 11,371 um2 and 67,791 um2 | r19 |
+| slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r19 |
+| top size | 13,000 cells planned | 13,695 after synthesis, 19,507 placed (2,128 hold buffers) | r19 |
 
 Run records and the table of runs are in `runs/`. The documents are in
 `doc/`: the Walnut-RX specification (function, arithmetic, clocking,
@@ -77,36 +100,54 @@ outcomes), the Design review of the plan, and the Integration notes.
 
 ## Open items and known weaknesses
 
-- The top's margins are thin: setup +11.6 ps at SS (the slices' `dec_valid`
-  into SRAM 0's write enable, 615 um of nets) and hold +1.6 ps at FF (a scan
-  link from `dec_data` into the tap engine). The loop's spine path, from the
-  slices' `perr_data` into the four-way sum, has +12.5 ps at SS (r15:
-  +62.2 ps) with no spare stage for an arrival register; the record of r18
-  gives what would be tried if it failed.
-- The top has 5,979 hold buffers (r15: 2,463), a quarter of its placed
-  cells. Most delay paths from the slices (SRAM inputs 1,205, tap engine
-  inputs 2,306): the slice's timing view carries only its latest delay, so
-  the top derates its early delays to 0.80 (the slice's earliest
-  clock-to-output is 0.851 of the latest at SS), and the repair after global
-  routing gives those paths a 45 ps margin for the capture trees' move in
-  routing. Early views per arc and a hold repair on the routed database
-  (the electrical ECO already routes incrementally) would give most of them
-  back; neither was tried.
-- The hand-off timing models carry one table per arc, from the latest
-  delay: through walnut_rx's model its port groups read 8 to 49 ps more
-  setup slack and 15 to 58 ps more hold slack than flat timing of the same
-  files (run h01; the flat session had the functional derates, the model
-  session none). The integration notes ask for derated early delays or
-  flat timing at the chip level.
-- Some nets route far longer than estimated (t9: a scan-enable net at 2.4
-  times its estimated wire capacitance, against 1.16 on a sample of 514 east
-  strip nets). The electrical ECO repairs them after routing, at the cost of
-  a second detailed route of about 24 minutes, since the router works
-  through the whole die however few nets changed.
-- The strip structures keep stages and wires equal to the taps, but the
-  whole tree is about 50 ps deeper than r13's (insertion 402.7 ps against
-  351.6 ps), and the block-wide skew is 66.5 ps (r13: 61.5 ps), within
-  100 ps.
+- The hold buffers launched by the slices (842) miss their target of 800.
+  They sit on paths whose capture clock comes 98 ps (SRAMs) and 138 ps (tap
+  engine) after the slices' clock pins at FF, and the repair after global
+  routing gives them 15 ps, the 95th percentile of r18's measured loss, in
+  steps of one buffer (about 11 ps): their mean hold slack at FF is 19 ps
+  in r19. Trial t12, with 10 ps on those paths, had not finished when
+  this release was declared (see the record).
+- The electrical ECO's detailed route stopped in trial t11 on an untouched
+  cell's pin with no access point beside a new hold buffer (DRT-1231),
+  which ends the session. The flow now keeps the database from before that
+  route and routes it again with that cell's wires removed
+  (`flow/eco_route_again.tcl`, commit 39b229d), which routed t11 with no
+  violation. r19 did not meet the stop, and the retry has not been through
+  a clean run.
+- The electrical ECO repairs hold to 5 ps before its new buffers and
+  rerouted nets have wires. In trial t11, after the router's retry, the final
+  report read -3.1 ps at FF on one scan link; r19 ended at +4.4 ps in
+  sign-off.
+- The top's setup margin is still thin: +16.3 ps at SS (the tap engine's
+  row update, 20 stages) and +16.6 ps on the slices' `dec_valid` into SRAM
+  0's chip enable (611 um of nets). The loop's spine path, from the slices'
+  `perr_data` into the four-way sum, has +17.8 ps (r18: +12.5 ps) with no
+  spare stage for an arrival register.
+- A slice view times each clock-to-output into the whole capacitance of
+  the top's net. On r19's layouts 31 of the 813 top registers launched by
+  the slices, all in the tap engine at the end of long wires from the
+  slices' outputs, read 5 to 14.8 ps more hold slack through the views
+  than in flat timing (`make view-hold`), where the least of them has
+  14.4 ps. Flat timing, an own check, passes with +3.6 ps at FF.
+- Sign-off reads one Liberty a corner, so through the slices it reads hold
+  at SS and TT and setup at FF with one-sided views. Flat timing of both
+  levels covers every mode and corner.
+- Through the top's shift-mode views, scan_in's setup at SS (10 ns period)
+  reads 20.2 ps above flat timing (run h02), against at most 5 ps. Those
+  paths end at the slices' scan inputs, whose checks in r19's slice views
+  are single values timed from an ideal edge; commit 4dbf639's writer makes
+  them tables over the input transition, and with its slice views of
+  r19's slice the group read +2.6 ps (run h02b, a scratch copy). The views' clock-pin correction assumes the
+  constraints' BUFx4 driver, while the top drives the slices' clock pins
+  with BUFx12f buffers.
+- The slice views that r19 was built and signed off with were written by
+  commit 9179adf's view writer; commit 4dbf639's corrections (clock-pin
+  drive, input transition tables, delay tables only in the early view) have
+  not yet been through a clean run. The hand-off check of h02 read those
+  r19 slice views.
+- Some nets route far longer than estimated, which the electrical ECO
+  repairs at the cost of a second detailed route of about 21 minutes.
+- The block-wide skew is 77.2 ps (r18: 66.5 ps), within 100 ps.
 - The slice has 47,518 cells against the planned 29,000, even with two taps
   (see the Sizes section of the specification). The sign-off limits of the
   slice give 58,000 as its planned size, twice the specification's figure.
@@ -145,22 +186,28 @@ synthesis, and `signoff run --early` on each level, and closes with a line
 make final-slice abstract-slice   # walnut_slice to GDS, with its timing views
 make final-top                    # walnut_rx to GDS, against the slice's views
 make signoff                      # both levels from clean, signoff at each, then the own checks
-make handoff                      # after make signoff: build/handoff/LEVEL/ with GDS, LEF, Liberty, netlist, SPEF, SDC
+make handoff                      # after make signoff: build/handoff/LEVEL/ with GDS, LEF, late and early Liberty, netlist, SPEF, SDC
+make model-ports                  # after make handoff: every port group through the views against flat timing
 make clock-regions                # insertion and skew per gated region, SS, TT and FF, both modes
+make view-hold                    # hold at FF through the slices' views against flat timing, endpoint by endpoint
 ```
 
 Results go to `build/walnut_slice/` and `build/walnut_rx/`. Each level's
 flow repairs and reports the functional mode, and after the clock tree and
 the final stage a session of its own (`flow/shift.tcl`) repairs the hold of
 the scan paths and reports the shift mode on its own constraints at
-scan_clk. The top's stages from the clock tree on read the routed slice's
-views, and its last stage is a timing ECO of Vt swaps on the routed
+scan_clk. A routed level's timing views are written one corner a session:
+`flow/abstract.tcl` writes the Liberty model, and `flow/timing_view.tcl`
+turns it into a late view and an early view with the input checks timed
+again with the level's derates. The top's stages from the clock tree on
+read the routed slice's late views for setup and early views for hold,
+and its last stage is a timing ECO of Vt swaps on the routed
 database: a clock balance, setup repair and hold repair on the functional
 constraints (`flow/eco.tcl`), then hold of the data inputs on the shift
 constraints (`flow/eco_shift.tcl`), and then an electrical ECO
-(`flow/eco_route.tcl`) that repairs slew and capacitance on the ECO's
+(`flow/eco_route.tcl`) that repairs slew, capacitance and hold on the ECO's
 extracted wires, upsizes the drivers of any pin still over the limit and
-routes again only the nets that changed. `make signoff` takes about three hours on 15 cores. After a change of the
+routes again only the nets that changed. `make signoff` takes about three hours on 15 cores (r19: 2 h 51 min). After a change of the
 top's outline or M9 straps, `openroad -exit flow/bumps.tcl` prints the bump
 points for `signoff/walnut_rx.toml`. The reference
 model and its stimulus are rebuilt with `python3 model/gen_cases.py`, which
@@ -181,11 +228,15 @@ fails where its target is missed:
 | IR drop | `ir-targets` | the drops of both levels added per rail, from the two sign-off reports |
 
 A miss of an own check stands in `signoff/pending` under a key without a
-colon. Three more scripts serve the run records and are not checks:
+colon. More scripts serve the run records and are not checks:
 `make worst-paths` lists the ten worst setup paths at SS and hold paths at
 FF of each level and mode, `targets/hold_buffers.tcl` counts the top's hold
-buffers by the endpoints they delay, and `tests/formal/run.sh` runs the
-proofs behind the surviving mutants (about 20 minutes). The scan simulation has zero delay, so it checks connectivity,
+buffers by the endpoints they delay, `targets/hold_endpoints.tcl` and
+`targets/hold_tables.tcl` compare each endpoint's hold at global routing
+and after extraction, and `tests/formal/run.sh` runs the proofs behind the
+surviving mutants (about 20 minutes). `make view-hold` and `make
+model-ports` fail where views and flat timing part by more than their
+bands. The scan simulation has zero delay, so it checks connectivity,
 clocking and the mode controls, but not shift timing, capture mode or the
 links between copies.
 
