@@ -27,30 +27,11 @@ foreach file [list $out_dir/$stage.odb {*}$spef {*}$earlier] {
         error "cannot read $file"
     }
 }
-load_stage $stage
-set ::clock_tree_built 1
-switch -glob $stage {
-    cts* {
-        set_clock_wire_rc
-        estimate_parasitics -placement
-    }
-    global_route {
-        estimate_parasitics -global_routing
-    }
-    final {
-        foreach corner $corners {
-            read_spef -corner $corner $spef
-        }
-    }
-    default {
-        error "no parasitics known for stage $stage"
-    }
-}
+source targets/hold_groups.tcl
+load_hold_stage $stage $spef
 read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-source targets/hold_groups.tcl
 
 proc ref_of {pin} {
     return [get_property [$pin instance] ref_name]

@@ -27,21 +27,7 @@ foreach file [concat $out_dir/$stage.odb [expr {$stage eq "final" ? $spef : ""}]
         error "cannot read $file"
     }
 }
-load_stage $stage
-set ::clock_tree_built 1
-switch $stage {
-    global_route {
-        estimate_parasitics -global_routing
-    }
-    final {
-        foreach corner $corners {
-            read_spef -corner $corner $spef
-        }
-    }
-    default {
-        error "no parasitics known for stage $stage"
-    }
-}
+load_hold_stage $stage $spef
 
 # Constraints, read with the parasitics in place
 # flow is the functional SDC with the test ports freed, as the flow's repairs

@@ -36,3 +36,28 @@ proc clock_at {pin side} {
     }
     return [expr {1e12 * [tcl::mathfunc::min {*}$times]}]
 }
+
+# A stage's database with its parasitics: the placement estimate after the
+# tree, global routing's estimate from the guides saved in its database, or
+# the final extraction
+proc load_hold_stage {stage spef} {
+    load_stage $stage
+    set ::clock_tree_built 1
+    switch -glob $stage {
+        cts* {
+            set_clock_wire_rc
+            estimate_parasitics -placement
+        }
+        global_route {
+            estimate_parasitics -global_routing
+        }
+        final {
+            foreach corner $::corners {
+                read_spef -corner $corner $spef
+            }
+        }
+        default {
+            error "no parasitics known for stage $stage"
+        }
+    }
+}
