@@ -432,15 +432,24 @@ buffers. Its detailed route then stopped on another pin::
 
     [ERROR DRT-1231] Pin u_tap_engine.g_row\[0\].row\[188\]_reg/SI does not have access point
 
-and make's retry (``flow/eco_route_again.tcl``) was routing again when
-this record was written; its result is not part of release 1.1.
+and make's retry (``flow/eco_route_again.tcl``) stopped once more, at
+``u_tap_engine.g_row\[1\].row\[186\]_reg/SE``, and routed with 0 violations
+on its second attempt, with both cells' nets removed. t12's final top held
+1,924 hold buffers (``targets/hold_buffers.tcl``), 637 of them in the two
+groups launched by the slices (SRAM inputs 223, top registers 414), with
+setup +15.0 ps at SS; but the flow's final report read hold -4.3 ps at FF,
+as t11's did after its retry. The 10 ps margin meets the target on this
+placement, and the 5 ps that the electrical ECO keeps is not enough where
+the router reroutes nets after it. t12 was not signed off, and its flow is
+not part of release 1.1.
 
 Not done or not checked
 -----------------------
 
 - The target of at most 800 hold buffers in the two groups launched by the
-  slices was met by t11 (722) but missed by r19 (842), the clean run. t12
-  is the second attempt; no third was made.
+  slices was met by t11 (722) and t12 (637), but missed by r19 (842), the
+  clean run. Both trials ended with hold misses in the flow's final report
+  (-3.1 and -4.3 ps at FF) after the router's retry.
 - The view writer's corrections of commit 4dbf639 (clock-pin drive, input
   transition tables, delay tables only in the early view) and the router
   retry of commit 39b229d have not been through a clean ``make signoff``.

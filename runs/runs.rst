@@ -72,3 +72,5 @@ slice's core or the top's die.
    v2, slice, 9179adf, "signoff run --release on r19's build; SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Early timing views, hold after routing and release 1.1"
    v2, top, 9179adf, "signoff run --release on r19's build; SIGNOFF PASS", +16.3, 0, +4.4 (FF), 0, 0, "13,695", "67,791", "Early timing views, hold after routing and release 1.1"
    v3, top, 1672f50, "signoff run --release on r19's build with the shift constraints that also read on the synthesized netlist; SIGNOFF PASS", +16.3, 0, +4.4 (FF), 0, 0, "13,695", "67,791", "Early timing views, hold after routing and release 1.1"
+   t11b, top, 39b229d, "t11's electrical ECO routed again by the retry of eco_route_again.tcl, then final: 2,011 hold buffers (722 launched by the slices); flow hold -3.1 ps at FF", +19.1, 0, -3.1 (FF), --, 0, "13,695", "67,791", "Early timing views, hold after routing and release 1.1"
+   t12, top, 39b229d, "trial from r19's placement with 10 ps on the slices' paths after global routing; two router retries; 1,924 hold buffers (637 launched by the slices); flow hold -4.3 ps at FF", +15.0, 0, -4.3 (FF), --, 0, "13,695", "67,791", "Early timing views, hold after routing and release 1.1"

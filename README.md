@@ -105,8 +105,11 @@ outcomes), the Design review of the plan, and the Integration notes.
   engine) after the slices' clock pins at FF, and the repair after global
   routing gives them 15 ps, the 95th percentile of r18's measured loss, in
   steps of one buffer (about 11 ps): their mean hold slack at FF is 19 ps
-  in r19. Trial t12, with 10 ps on those paths, had not finished when
-  this release was declared (see the record).
+  in r19. Trial t12, with 10 ps on those paths, met the target on r19's
+  placement (637 of 1,924), but like t11 it ended with hold misses in the
+  flow's final report (-4.3 ps at FF) after the router's retry, so the
+  electrical ECO's 5 ps margin must also cover the nets that the router
+  reroutes after it.
 - The electrical ECO's detailed route stopped in trial t11 on an untouched
   cell's pin with no access point beside a new hold buffer (DRT-1231),
   which ends the session. The flow now keeps the database from before that
