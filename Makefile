@@ -157,26 +157,45 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl flow/eco_shift.tcl flow/test_mode_
 	DESIGN=walnut_rx $(OPENROAD) -log $(@D)/logs/eco_shift.log flow/eco_shift.tcl
 	DESIGN=walnut_rx $(OPENROAD) -log $(@D)/logs/eco_apply.log flow/eco_apply.tcl
 
-# Then slew and capacitance are repaired on the ECO's extracted wires, and
-# what changed is routed again.
-# A detailed route that stops on a pin without an access point (DRT-1231)
-# runs again, up to three times, with the wires of that pin's cell removed.
-$(TOP)/eco_route.odb: $(TOP)/eco.odb flow/eco_route.tcl flow/eco_route_again.tcl flow/report.tcl \
-		constraints/walnut_rx.func.sdc flow/walnut_rx.tcl $(SETUP)
-	rm -f $(@D)/logs/eco_route_again*.log $(@D)/logs/eco_route_stops.log
-	DESIGN=walnut_rx $(TIMED) $(@D)/logs/eco_route.time $(OPENROAD) -log $(@D)/logs/eco_route.log flow/eco_route.tcl \
-		|| { log=$(@D)/logs/eco_route.log; \
+# Then slew and capacitance are repaired on the ECO's extracted wires, hold
+# at FF too, and what changed is routed again. A detailed route that stops
+# on a pin without an access point (DRT-1231) runs again, up to three times,
+# with the wires of that pin's cell removed.
+# $(call eco_route,SOURCE,TARGET): the pass from stage SOURCE, with its
+# extraction SOURCE.spef, to stage TARGET
+define eco_route
+	rm -f $(@D)/logs/$(2)_again*.log $(@D)/logs/$(2)_stops.log
+	DESIGN=walnut_rx ECO_SOURCE=$(1) ECO_TARGET=$(2) $(TIMED) $(@D)/logs/$(2).time \
+		$(OPENROAD) -log $(@D)/logs/$(2).log flow/eco_route.tcl \
+		|| { log=$(@D)/logs/$(2).log; \
 		for attempt in 1 2 3; do \
 			grep -q 'DRT-1231' $$log || exit 1; \
-			cat $$log >> $(@D)/logs/eco_route_stops.log; \
-			DESIGN=walnut_rx ROUTE_LOG=$(@D)/logs/eco_route_stops.log $(OPENROAD) \
-				-log $(@D)/logs/eco_route_again$$attempt.log flow/eco_route_again.tcl && exit 0; \
-			log=$(@D)/logs/eco_route_again$$attempt.log; \
+			cat $$log >> $(@D)/logs/$(2)_stops.log; \
+			DESIGN=walnut_rx ECO_TARGET=$(2) ROUTE_LOG=$(@D)/logs/$(2)_stops.log $(OPENROAD) \
+				-log $(@D)/logs/$(2)_again$$attempt.log flow/eco_route_again.tcl && exit 0; \
+			log=$(@D)/logs/$(2)_again$$attempt.log; \
 		done; exit 1; }
+endef
+ECO_ROUTE_INPUTS := flow/eco_route.tcl flow/eco_route_again.tcl flow/report.tcl \
+	constraints/walnut_rx.func.sdc flow/walnut_rx.tcl $(SETUP)
 
-$(TOP)/final.odb: $(TOP)/eco_route.odb flow/final.tcl flow/shift.tcl flow/test_mode_case.tcl flow/report.tcl \
+$(TOP)/eco_route.odb: $(TOP)/eco.odb $(ECO_ROUTE_INPUTS)
+	$(call eco_route,eco,eco_route)
+
+# The first pass times the nets that it changes on stale or no parasitics:
+# in trial t12 a repeater that it put on a scan link took 16 fF off the
+# launching flop's output, unseen, and the link's hold fell from +27.5 ps to
+# -4.3 ps once extracted. A second pass repairs on the extraction of the
+# first pass's routed database, and routes nothing when nothing changed.
+$(TOP)/eco_route.spef: $(TOP)/eco_route.odb flow/extract.tcl $(SETUP)
+	DESIGN=walnut_rx STAGE=eco_route $(OPENROAD) -log $(@D)/logs/extract_eco_route.log flow/extract.tcl
+
+$(TOP)/eco_hold.odb: $(TOP)/eco_route.odb $(TOP)/eco_route.spef $(ECO_ROUTE_INPUTS)
+	$(call eco_route,eco_route,eco_hold)
+
+$(TOP)/final.odb: $(TOP)/eco_hold.odb flow/final.tcl flow/shift.tcl flow/test_mode_case.tcl flow/report.tcl \
 		constraints/walnut_rx.func.sdc constraints/walnut_rx.shift.sdc flow/walnut_rx.tcl $(SETUP)
-	DESIGN=walnut_rx FINAL_SOURCE=eco_route $(TIMED) $(@D)/logs/final.time $(OPENROAD) -log $(@D)/logs/final.log flow/final.tcl
+	DESIGN=walnut_rx FINAL_SOURCE=eco_hold $(TIMED) $(@D)/logs/final.time $(OPENROAD) -log $(@D)/logs/final.log flow/final.tcl
 	DESIGN=walnut_rx STAGE=final $(OPENROAD) -log $(@D)/logs/final_shift.log flow/shift.tcl
 
 .PHONY: cts-top global-route-top route-top final-top

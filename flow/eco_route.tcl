@@ -10,17 +10,25 @@
 # pin still over the limit, repairs hold, and routes only what changed. The session does
 # not extract, since extraction drops the router's patches from the
 # database.
+#
+# It runs twice (Makefile): from the timing ECO (ECO_SOURCE eco) to
+# eco_route, then from eco_route with its own extraction to eco_hold. The
+# first pass times the nets that it changes on stale or no parasitics, and
+# the second repairs what that hid. ECO_SOURCE.spef is the source's
+# extraction.
 
 set corners {SS FF}
 set macro_views final
 source flow/setup.tcl
 source flow/report.tcl
-load_stage eco
+set source $::env(ECO_SOURCE)
+set target $::env(ECO_TARGET)
+load_stage $source
 set ::clock_tree_built 1
 read_constraints
 ignore_cells
 foreach corner $corners {
-    read_spef -corner $corner $out_dir/eco.spef
+    read_spef -corner $corner $out_dir/$source.spef
 }
 # Port budgets count from the clock arrival with the wires in place.
 read_constraints
@@ -185,13 +193,19 @@ dict for {name net} $nets {
         odb::dbWire_destroy $wire
     }
 }
-puts "Electrical ECO: [dict size $touched] new, resized or moved cells ($upsized upsized), [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt -verbose
+puts "Electrical ECO ($target): [dict size $touched] new, resized or moved cells ($upsized upsized), [dict size $nets] nets to route again"
+if {![dict size $touched]} {
+    # Nothing changed: the routed database stands as it is.
+    global_route -end_incremental
+    save_stage $target
+} else {
+    global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_$target.rpt -verbose
 
-# The router can stop on an untouched cell's pin that has no access point
-# beside a new cell (DRT-1231, trial t11: u_loop.index[1]_reg/SI), which ends
-# the session. The database before the detailed route is kept, so that
-# flow/eco_route_again.tcl can route it again.
-save_stage eco_route_unrouted
-route_and_check eco_route
-save_stage eco_route
+    # The router can stop on an untouched cell's pin that has no access point
+    # beside a new cell (DRT-1231, trial t11: u_loop.index[1]_reg/SI), which
+    # ends the session. The database before the detailed route is kept, so
+    # that flow/eco_route_again.tcl can route it again.
+    save_stage ${target}_unrouted
+    route_and_check $target
+    save_stage $target
+}

@@ -9,7 +9,8 @@ set corners {SS FF}
 set macro_views final
 source flow/setup.tcl
 source flow/report.tcl
-load_stage eco_route_unrouted
+set target $::env(ECO_TARGET)
+load_stage ${target}_unrouted
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -36,7 +37,7 @@ foreach {- inst_name} $stops {
         }
     }
 }
-save_stage eco_route_unrouted
+save_stage ${target}_unrouted
 set_routing_layers -signal $signal_layers -clock $clock_layers
-route_and_check eco_route
-save_stage eco_route
+route_and_check $target
+save_stage $target

@@ -152,7 +152,12 @@ set shift_input_setup_floor 150.0
 set route_adjustment 0.25
 # The repair after global routing gives paths from the slices this hold
 # margin (ps) where their functional setup slack is at least the floor (ps).
-set slice_hold_margin 15
+# It lies between the mean (5.6 ps) and the 90th percentile (11.1 ps) of
+# r18's loss on those paths; what the wires take beyond it is repaired on
+# the extraction by the electrical ECO's two passes. At 15 ps, run r19 held
+# 842 buffers on paths from the slices, against the target of 800; at 10 ps
+# trial t12 held 637.
+set slice_hold_margin 10
 set slice_hold_setup_floor 150.0
 # The repair after global routing splits longer nets (um). Trial r17's
 # sign-off read 325 ps of slew at SS against 320 on a two-pin net of 111 um
@@ -168,7 +173,7 @@ set eco_setup_margin 5.0
 set eco_hold_margin 3.0
 set eco_hold_rounds 2
 # The electrical ECO (flow/eco_route.tcl) repairs hold at FF on the
-# extracted wires to this margin (ps).
+# extracted wires to this margin (ps), in each of its two passes.
 set routed_hold_margin 5.0
 # The electrical ECO (flow/eco_route.tcl) upsizes drivers of pins still over
 # the slew limit after its repair, one size a round.
