@@ -167,9 +167,12 @@ set slice_hold_setup_floor 150.0
 set route_max_wire_length 100
 
 # Timing ECO after routing
-# Vt swaps only, on paths with less than these slacks (ps)
+# Vt swaps only, on paths with less than these slacks (ps). The ECO is the
+# last setup repair, so it keeps the repairs' own setup margin, above the
+# top's target of +10 ps at SS: with 5 ps, clean run r20 stopped after one
+# round at +6.0 ps, and the clock balance before it had taken 8.9 ps.
 set eco_rounds 6
-set eco_setup_margin 5.0
+set eco_setup_margin 15.0
 set eco_hold_margin 3.0
 set eco_hold_rounds 2
 # The electrical ECO (flow/eco_route.tcl) repairs hold at FF on the
