@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the chip team that places the 28 copies of Walnut-RX.
-Figures are those of run r19, the clean ``make signoff`` of commit 9179adf
+Figures are those of run r20, the clean ``make signoff`` of commit 0ea6bb6
 that gave SIGNOFF PASS at both levels (release 1.1), unless another run is
 named.
 
@@ -48,15 +48,16 @@ and 1.05 late). The clock-to-output arcs carry no derate of their own. The
 setup and hold checks at the inputs already hold the level's own 5%
 (late data and early clock for setup, early data and late clock for hold),
 since a timer does not derate a check arc; add nothing to them. No further
-derate is needed. Run h02 timed every port group of both levels and modes
+derate is needed. Run h03 timed every port group of both levels and modes
 through these views and flat, with the same files, constraints and derates
-(``make model-ports``; record "Early timing views, hold after routing and
-release 1.1"): the slice's groups lay within 4.4 ps above and 2.4 ps below
-flat timing, and the top's within 1.0 ps, except the top's scan_in in the
-shift mode, whose setup at 10 ns read 20.2 ps above flat through the
-slices' scan inputs. A view times each clock-to-output into the whole
-capacitance of the net it drives, so on a long net it reads later than
-flat timing: read hold on long nets from these ports flat.
+(``make model-ports``; record "Electrical ECO in two passes, clean run r20
+and release 1.1"): the slice's groups lay within 0.4 ps above and 0.2 ps
+below flat timing, and the top's within 2.4 ps above (scan_in in the shift
+mode, setup at 10 ns) and 3.3 ps below (scan_out in the shift mode). Endpoint
+by endpoint on r20's layouts (``make view-hold``), hold at FF through the
+slice's views read 0.2 to 3.0 ps below flat timing on every path from a
+slice into the SRAMs and the top's registers; through r19's views, 31 tap-engine registers at the end of
+long wires read up to 14.8 ps above it.
 
 A tool that reads one Liberty per corner should take the late views at SS
 and TT and the early view at FF, as this block's sign-off does. Setup at
@@ -126,13 +127,14 @@ neighbouring registers (the ADC demultiplexer, the copies above and below,
 the FEC decoder and the AXI fabric) are clocked at the same insertion delay
 as this block's registers. The budgets count from the register nearest
 the mean clock arrival at the registers that sign-off times: at FF in run
-r19, 235.7 ps for dsp_clk and 239.7 ps for cfg_clk. The tables below give
+r20, 237.2 ps for dsp_clk and 236.1 ps for cfg_clk
+(``targets/hold_buffers.tcl``). The tables below give
 the arrivals at every corner. Release 1.0's layout (run r18) read 357, 280
 and 240 ps for dsp_clk at SS, TT and FF.
 
 Every gated region's registers are clocked at these latencies, in flat
 timing of both levels' final netlists and SPEF (``make clock-regions``;
-``runs/r19_clock_regions.txt``). Each region is the set of registers behind
+``runs/r20_clock_regions.txt``). Each region is the set of registers behind
 one regional clock gate; registers with no gate are always-on, and the
 SRAMs' clock pins, one spine stage above their taps, are the earliest of
 the capture region.
@@ -142,15 +144,15 @@ Late arrival from the clock port, functional mode (dsp_clk, and cfg_clk for its 
 ============== ====================== ====================== ======================
 region         SS                     TT                     FF
 ============== ====================== ====================== ======================
-always-on      361.0 to 390.0 (29.0)  277.6 to 304.8 (27.1)  231.9 to 259.0 (27.1)
-io             362.2 to 391.1 (28.8)  279.8 to 304.8 (25.0)  235.8 to 260.1 (24.3)
-loop           352.8 to 402.7 (50.0)  275.4 to 314.3 (38.9)  234.7 to 267.7 (33.0)
-capture, SRAMs 325.6 to 388.4 (62.8)  251.8 to 304.8 (53.0)  212.2 to 261.5 (49.3)
-slice 0        364.7 to 380.9 (16.2)  282.3 to 296.1 (13.9)  237.9 to 250.6 (12.7)
-slice 1        363.4 to 379.6 (16.2)  281.4 to 295.2 (13.9)  236.7 to 249.4 (12.7)
-slice 2        364.5 to 380.7 (16.2)  282.2 to 296.1 (13.9)  237.5 to 250.2 (12.7)
-slice 3        365.8 to 382.0 (16.2)  283.2 to 297.1 (13.9)  238.8 to 251.6 (12.7)
-cfg_clk        376.8 to 389.8 (13.0)  295.1 to 305.1 (10.1)  251.8 to 260.2 (8.4)
+always-on      364.0 to 386.7 (22.7)  279.5 to 300.5 (21.1)  233.0 to 255.8 (22.8)
+io             364.3 to 391.0 (26.7)  281.5 to 304.0 (22.5)  237.2 to 259.4 (22.2)
+loop           358.7 to 405.3 (46.6)  281.5 to 315.8 (34.3)  240.6 to 269.1 (28.5)
+capture, SRAMs 331.0 to 388.4 (57.4)  257.2 to 305.4 (48.2)  215.6 to 262.4 (46.9)
+slice 0        368.6 to 384.8 (16.2)  284.6 to 298.5 (13.9)  239.3 to 252.1 (12.7)
+slice 1        368.2 to 384.4 (16.2)  283.9 to 297.7 (13.9)  238.3 to 251.1 (12.7)
+slice 2        368.8 to 385.1 (16.2)  284.4 to 298.3 (13.9)  238.9 to 251.6 (12.7)
+slice 3        369.5 to 385.7 (16.2)  285.4 to 299.3 (13.9)  240.1 to 252.8 (12.7)
+cfg_clk        372.3 to 384.9 (12.6)  291.3 to 300.9 (9.5)   248.4 to 256.2 (7.8)
 ============== ====================== ====================== ======================
 
 Late arrival from the clock port, shift mode (scan_clk), min to max (skew), ps:
@@ -158,15 +160,15 @@ Late arrival from the clock port, shift mode (scan_clk), min to max (skew), ps:
 ============== ====================== ====================== ======================
 region         SS                     TT                     FF
 ============== ====================== ====================== ======================
-always-on      556.4 to 585.3 (29.0)  424.6 to 451.7 (27.1)  351.4 to 378.6 (27.1)
-io             557.6 to 586.4 (28.8)  426.8 to 451.8 (25.0)  355.3 to 379.7 (24.3)
-loop           548.1 to 598.1 (50.0)  422.4 to 461.3 (38.9)  354.2 to 387.2 (33.0)
-capture, SRAMs 520.9 to 583.8 (62.8)  398.7 to 451.8 (53.0)  331.7 to 381.0 (49.3)
-slice 0        560.1 to 576.3 (16.2)  429.2 to 443.1 (13.9)  357.4 to 370.2 (12.7)
-slice 1        558.8 to 575.0 (16.2)  428.3 to 442.2 (13.9)  356.2 to 369.0 (12.7)
-slice 2        559.8 to 576.1 (16.2)  429.2 to 443.1 (13.9)  357.0 to 369.8 (12.7)
-slice 3        561.2 to 577.4 (16.2)  430.2 to 444.0 (13.9)  358.3 to 371.1 (12.7)
-cfg_clk        571.9 to 584.9 (13.0)  441.9 to 451.9 (10.1)  371.3 to 379.6 (8.4)
+always-on      558.0 to 580.7 (22.7)  428.1 to 449.1 (21.1)  355.9 to 378.7 (22.8)
+io             558.3 to 584.9 (26.7)  430.1 to 452.6 (22.5)  360.1 to 382.3 (22.2)
+loop           552.7 to 599.3 (46.6)  430.1 to 464.4 (34.3)  363.4 to 391.9 (28.5)
+capture, SRAMs 525.0 to 582.4 (57.4)  405.8 to 454.0 (48.2)  338.4 to 385.3 (46.9)
+slice 0        562.6 to 578.8 (16.2)  433.2 to 447.1 (13.9)  362.2 to 374.9 (12.7)
+slice 1        562.2 to 578.4 (16.2)  432.5 to 446.3 (13.9)  361.2 to 373.9 (12.7)
+slice 2        562.8 to 579.0 (16.2)  433.0 to 446.9 (13.9)  361.7 to 374.5 (12.7)
+slice 3        563.5 to 579.7 (16.2)  434.0 to 447.9 (13.9)  363.0 to 375.7 (12.7)
+cfg_clk        566.0 to 578.6 (12.6)  439.8 to 449.3 (9.5)   371.1 to 378.9 (7.8)
 ============== ====================== ====================== ======================
 
 In the shift mode scan_clk reaches every register through both clock

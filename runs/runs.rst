@@ -74,3 +74,10 @@ slice's core or the top's die.
    v3, top, 1672f50, "signoff run --release on r19's build with the shift constraints that also read on the synthesized netlist; SIGNOFF PASS", +16.3, 0, +4.4 (FF), 0, 0, "13,695", "67,791", "Early timing views, hold after routing and release 1.1"
    t11b, top, 39b229d, "t11's electrical ECO routed again by the retry of eco_route_again.tcl, then final: 2,011 hold buffers (722 launched by the slices); flow hold -3.1 ps at FF", +19.1, 0, -3.1 (FF), --, 0, "13,695", "67,791", "Early timing views, hold after routing and release 1.1"
    t12, top, 39b229d, "trial from r19's placement with 10 ps on the slices' paths after global routing; two router retries; 1,924 hold buffers (637 launched by the slices); flow hold -4.3 ps at FF", +15.0, 0, -4.3 (FF), --, 0, "13,695", "67,791", "Early timing views, hold after routing and release 1.1"
+   t13, top, 0ea6bb6, "the electrical ECO's second pass on t12's routed database: 2 hold buffers, 4 nets routed again; flow hold +5.1 ps at FF; sign-off's slack check +15.0 / +4.3 ps; 1,926 hold buffers (637 launched by the slices)", +15.0, 0, +4.3 (FF), --, 0, "13,695", "67,791", "Electrical ECO in two passes, clean run r20 and release 1.1"
+   r20, slice, 0ea6bb6, "clean make signoff; SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Electrical ECO in two passes, clean run r20 and release 1.1"
+   r20, top, 0ea6bb6, "clean make signoff; SIGNOFF PASS, OWN CHECKS PASS; 1,945 hold buffers (629 launched by the slices); setup under the +10 ps target", +6.1, 0, +4.7 (FF), 0, 0, "13,695", "67,791", "Electrical ECO in two passes, clean run r20 and release 1.1"
+   t14, top, 96dddb2, "the timing ECO and both electrical ECO passes on r20's routed database with 15 ps of ECO setup margin; sign-off's slack check only", +20.5, 0, +4.7 (FF), --, 0, "13,695", "67,791", "Electrical ECO in two passes, clean run r20 and release 1.1"
+   v4, slice, 0ea6bb6, "signoff run --release on r20's build; SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Electrical ECO in two passes, clean run r20 and release 1.1"
+   v5, top, 0ea6bb6, "signoff run --release on r20's build; SIGNOFF PASS", +6.1, 0, +4.7 (FF), 0, 0, "13,695", "67,791", "Electrical ECO in two passes, clean run r20 and release 1.1"
+   h03, "top, slice", 0ea6bb6, "make handoff, model-ports, view-hold, worst-paths, clock-regions on r20's build; all 40 port groups within +2.4 and -3.3 ps of flat; no hold violation hidden or added by the views", --, --, --, --, --, --, --, "Electrical ECO in two passes, clean run r20 and release 1.1"

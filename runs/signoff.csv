@@ -5,19 +5,19 @@ walnut_rx,bench_idle_end_ns,3424
 walnut_rx,bench_idle_start_ns,601
 walnut_rx,bench_workload_end_ns,2934
 walnut_rx,bench_workload_start_ns,98
-walnut_rx,cell_area_um2,2899.83
+walnut_rx,cell_area_um2,2877.95
 walnut_rx,core_area_um2,66647.8
 walnut_rx,die_area_um2,67791.1
 walnut_rx,excepted_endpoints,340
 walnut_rx,exceptions,14
-walnut_rx,hold_slack_ns,0.004398
+walnut_rx,hold_slack_ns,0.004728
 walnut_rx,max_delays_ns,2.823
 walnut_rx,period_ns,0.941
-walnut_rx,power_mw,177.675
-walnut_rx,setup_slack_ns,0.016264
+walnut_rx,power_mw,177.563
+walnut_rx,setup_slack_ns,0.006118
 walnut_rx,synth_cells,13695
 walnut_rx,timed_endpoints,13368
-walnut_rx,wire_length_um,289155
+walnut_rx,wire_length_um,287538
 walnut_slice,bench_bits_per_cycle,32
 walnut_slice,bench_cycles,27749
 walnut_slice,bench_idle_end_ns,3424

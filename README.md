@@ -8,30 +8,26 @@ slices and decodes the precoded duobinary, and delivers 32 bits. It is built
 as a top, `walnut_rx`, over four copies of one hardened partition,
 `walnut_slice`, with four 256x64 capture SRAMs and AXI4-Lite registers.
 
-<img src="runs/r19_walnut_rx_final.png" width="260" alt="walnut_rx routed, run r19">
+<img src="runs/r20_walnut_rx_final.png" width="260" alt="walnut_rx routed, run r20">
 
-*walnut_rx routed (run r19): the four slices in a column, slice 0 at the
+*walnut_rx routed (run r20): the four slices in a column, slice 0 at the
 south, and the SRAMs and the top's logic in the east strip.*
 
 ## Status
 
 **Release 1.1.** `signoff run --release` gave SIGNOFF PASS at walnut_slice
-(run v2) and at walnut_rx (run v3) on the build of run r19, the clean `make signoff`
-that rebuilt both levels to GDS from an empty build folder and gave
-SIGNOFF PASS at walnut_slice (27 checks passed) and at walnut_rx (29
-passed), with every own check passing (`OWN CHECKS PASS`; record "Early
-timing views, hold after routing and release 1.1"). The run started at
-commit 42ad729; while the top was in detailed routing, the worktree moved
-to commit 9179adf, which changes only `flow/eco_route.tcl` (a retry for a
-router stop that r19 did not meet), before that stage read it. Every file
-that the run read is therefore 9179adf's. The figures below come from that
-build, and `make handoff` built the views of both levels from it (run h02)
-with the view writer of commit 4dbf639. Run v3 read the shift constraints
-of commit 1672f50, which also name the scan flops' pre-insertion cells so
-that they read on the synthesized netlist; on r19's netlist they select the
-same pins. `make signoff` at commit 9179adf rebuilds r19's layouts; the
-later commits change the view writer, the electrical ECO's router retry and
-those constraints, which a clean run has not yet built.
+(run v4) and at walnut_rx (run v5) on the build of run r20, the clean
+`make signoff` of commit 0ea6bb6 that rebuilt both levels to GDS from an
+empty build folder and gave SIGNOFF PASS at walnut_slice (27 checks
+passed) and at walnut_rx (29 passed), with every own check passing (`OWN
+CHECKS PASS`; record "Electrical ECO in two passes, clean run r20 and
+release 1.1"). The figures below come from that build, and `make handoff`
+built the views of both levels from it (run h03). `make signoff` at commit
+0ea6bb6 rebuilds r20's layouts. Release 1.1 was first declared on run r19
+(commit 9179adf, record "Early timing views, hold after routing and
+release 1.1"), which missed two of its targets; r20 is its build now. The
+later commit 96dddb2 raises the timing ECO's setup margin (below), which a
+clean run has not yet built.
 
 Against release 1.0 (run r18, commit 69d530f; its record gives how it was
 built, and `make signoff` at that commit rebuilds it):
@@ -42,56 +38,60 @@ built, and `make signoff` at that commit rebuilds it):
   `-min` and `-max`, sign-off takes the early view at FF, and the 0.80
   early derate is gone.
 - The top repairs hold with margins from the measured spread between the
-  global-route estimate and extraction (5 ps, and 15 ps on paths from the
+  global-route estimate and extraction (5 ps, and 10 ps on paths from the
   slices, in place of 15 and 45 ps), and again on the routed, extracted
-  database in the electrical ECO.
+  database in the electrical ECO, in two passes: the second repairs on the
+  extraction of the first pass's routed database, since the first times
+  the nets that it changes on their old parasitics.
 - In the shift mode, the data inputs' paths into scan flops' D pins are
   false, since scan_en holds every scan flop on SI.
-- The top's hold buffers fell from 5,979 to 2,128 (435.9 to 155.1 um2 of
-  cells, 856 to 290 nW of leakage at TT), its placed cells from 23,399 to
-  19,507, and its full-load power from 178.6 to 177.7 mW. Setup at SS rose
-  from +11.6 to +16.3 ps, hold at FF from +1.6 to +4.4 ps.
-- The hand-off views of both levels lie within 4.4 ps above and 2.4 ps
-  below flat timing in every port group and mode but one (run h02, `make
-  model-ports`), and the shift SDC reads in plain OpenSTA with every
-  register clocked and sign-off's worst slacks.
+- The top's hold buffers fell from 5,979 to 1,945 (435.9 to 141.8 um2 of
+  cells, 856 to 265 nW of leakage at TT), 629 of them launched by the
+  slices; its placed cells from 23,399 to 19,292, and its full-load power
+  from 178.6 to 177.6 mW. Hold at FF rose from +1.6 to +4.7 ps.
+- The hand-off views of both levels lie within 2.4 ps above and 3.3 ps
+  below flat timing in all 40 port groups of both modes (run h03, `make
+  model-ports`; the slice's within 0.4 ps), and the shift SDC reads in
+  plain OpenSTA with every register clocked and sign-off's worst slacks.
 
-Missed, with the causes in the open items: the two groups of hold buffers
-launched by the slices hold 842 (SRAM inputs 302, top registers 540)
-against at most 800, which trial t11 on r18's placement met with 722; and
-through the top's shift-mode views scan_in's setup reads 20.2 ps above flat
-timing, against at most 5 ps.
+Missed: the top's setup at SS is +6.1 ps, against at least +10 ps (r18
++11.6 ps, r19 +16.3 ps). The timing ECO, the top's last setup repair,
+swapped paths to SLVT only while they had under 5 ps, and stopped after
+one round at +6.0 ps. Commit 96dddb2 gives it 15 ps, the margin of the
+repairs before it; on r20's routed database (trial t14) that read
++20.5 ps in sign-off's slack check, with the same hold buffers and hold.
+Earlier clean runs: r19 (commit 9179adf), r18 (commit 69d530f, release
+1.0) and r13 (cc54609) passed at both levels; r15 (cd4f731) failed at
+walnut_rx.
 
-Earlier clean runs: r18 (commit 69d530f, release 1.0) and r13 (cc54609)
-passed at both levels; r15 (cd4f731) failed at walnut_rx.
-
-The figures below are those of r19 unless a run is named.
+The figures below are those of r20 unless a run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (sustained workload) | 32 bits per cycle | 32.00 | r19 sign-off |
+| throughput (sustained workload) | 32 bits per cycle | 32.00 | r20 sign-off |
 | latency, adc_data to dec_data | fixed, 11 cycles | 11, checked in every bench run | s05 |
 | mutants caught | 85% of all, 70% of control | slice 30 of 30 (control 20 of 20) with its own bench, 29 of 30 (19 of 20) by the top's bench alone; top 29 of 30 (19 of 20), whose two survivors are unreachable at its ports (proofs) | s08, s09, f01 |
 | line and branch coverage | 90% | slice 100% and 100%, top 99.4% and 99.3% | s07 |
-| slice sign-off | SIGNOFF PASS | PASS (setup +31.4 ps at SS, hold +5.1 ps at FF) | r19 |
-| top sign-off | SIGNOFF PASS | PASS (setup +16.3 ps at SS, hold +4.4 ps at FF; worst slew 276 ps at SS against 320) | r19 |
-| flat timing, both levels | no violation | setup +15.4 ps at SS, hold +3.6 ps at FF (func) and +4.6 ps (shift), 48 of 48 | r19 |
-| dsp_clk insertion delay | at most 595 ps | 402.7 ps (flat, SS) | r19 |
-| skew in a slice, block-wide | 80 ps, 100 ps | 16.2 ps, 77.2 ps (flat, SS) | r19 |
-| slice clock pins | within 20 ps | 2.7 ps (flat, SS) | r19 |
-| cfg_clk insertion, skew, skew to dsp_clk at crossings | 595, 100, 100 ps | 389.8, 13.0, 55.4 ps (flat, SS) | r19 |
-| clock-gate enable timing (flat, propagated clocks, no exception on an enable) | no violation | setup +65.8 ps at SS, hold +434.8 ps at FF (func); shift setup over 9 ns, hold +434.8 ps | r19 |
-| idle power, all regional gates closed | at most 15% of full load | 2.43% (3.51 of 144.64 mW at TT, activity of the sustained workload on the final netlists without delays, SRAMs apart; an estimate) | r19 |
-| full-load power (sign-off, TT, workload) | none | 177.7 mW at the top with 34.28 mW for each slice (zero-delay activity; the SRAMs' from their typical-only Liberty; an estimate) | r19 |
-| top hold buffers | at most 3,000, at most 800 launched by the slices | 2,128; 842 launched by the slices (missed) | r19 |
-| hand-off views against flat timing | 5 ps above to 25 ps below, every port group | +4.4 to -2.4 ps in 39 of 40 groups; the top's shift-mode scan_in setup +20.2 ps (missed) | h02 |
-| slice utilization | 62% | 67.9% after routing (62.3% at floorplan) | r19 |
-| channels between slices | at most 12 um | 10.02 um | r19 |
-| SLVT share | at most 32% per level | slice 5.60%, top 3.72% | r19 |
-| static IR drop | 3% per rail, 2.5% top and 0.5% slice | slice 0.29% and 0.26%, top 2.25% and 2.09%, sum 2.53% and 2.35% (VDD, VSS; each SRAM counted at 6.99 mW, an estimate) | r19 |
-| outline | 11,380 um2 slice, 67,800 um2 top | 11,371 um2 and 67,791 um2 | r19 |
-| slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r19 |
-| top size | 13,000 cells planned | 13,695 after synthesis, 19,507 placed (2,128 hold buffers) | r19 |
+| slice sign-off | SIGNOFF PASS | PASS (setup +31.4 ps at SS, hold +5.1 ps at FF) | r20 |
+| top sign-off | SIGNOFF PASS | PASS (setup +6.1 ps at SS, hold +4.7 ps at FF; worst slew 283 ps at SS against 320) | r20 |
+| top setup margin | at least +10 ps at SS | +6.1 ps (missed); +20.5 ps in trial t14 with commit 96dddb2, not yet through a clean run | r20, t14 |
+| flat timing, both levels | no violation | setup +6.1 ps at SS, hold +3.8 ps at FF (func) and +4.7 ps (shift), 48 of 48 | r20 |
+| dsp_clk insertion delay | at most 595 ps | 405.3 ps (flat, SS) | r20 |
+| skew in a slice, block-wide | 80 ps, 100 ps | 16.2 ps, 74.3 ps (flat, SS) | r20 |
+| slice clock pins | within 20 ps | 1.1 ps (flat, SS) | r20 |
+| cfg_clk insertion, skew, skew to dsp_clk at crossings | 595, 100, 100 ps | 384.9, 12.6, 45.5 ps (flat, SS) | r20 |
+| clock-gate enable timing (flat, propagated clocks, no exception on an enable) | no violation | setup +55.0 ps at SS, hold +439.0 ps at FF (func); shift setup over 9 ns, hold +439.0 ps | r20 |
+| idle power, all regional gates closed | at most 15% of full load | 2.42% (3.50 of 144.56 mW at TT, activity of the sustained workload on the final netlists without delays, SRAMs apart; an estimate) | r20 |
+| full-load power (sign-off, TT, workload) | none | 177.6 mW at the top with 34.28 mW for each slice (zero-delay activity; the SRAMs' from their typical-only Liberty; an estimate) | r20 |
+| top hold buffers | at most 3,000, at most 800 launched by the slices | 1,945; 629 launched by the slices | r20 |
+| hand-off views against flat timing | 5 ps above to 25 ps below, every port group | +2.4 to -3.3 ps in 40 of 40 groups (slice +0.4 to -0.2 ps) | h03 |
+| slice utilization | 62% | 67.9% after routing (62.3% at floorplan) | r20 |
+| channels between slices | at most 12 um | 10.02 um | r20 |
+| SLVT share | at most 32% per level | slice 5.60%, top 3.74% | r20 |
+| static IR drop | 3% per rail, 2.5% top and 0.5% slice | slice 0.29% and 0.26%, top 2.25% and 2.09%, sum 2.53% and 2.35% (VDD, VSS; each SRAM counted at 6.99 mW, an estimate) | r20 |
+| outline | 11,380 um2 slice, 67,800 um2 top | 11,371 um2 and 67,791 um2 | r20 |
+| slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r20 |
+| top size | 13,000 cells planned | 13,695 after synthesis, 19,292 placed (1,945 hold buffers) | r20 |
 
 Run records and the table of runs are in `runs/`. The documents are in
 `doc/`: the Walnut-RX specification (function, arithmetic, clocking,
@@ -100,57 +100,43 @@ outcomes), the Design review of the plan, and the Integration notes.
 
 ## Open items and known weaknesses
 
-- The hold buffers launched by the slices (842) miss their target of 800.
-  They sit on paths whose capture clock comes 98 ps (SRAMs) and 138 ps (tap
-  engine) after the slices' clock pins at FF, and the repair after global
-  routing gives them 15 ps, the 95th percentile of r18's measured loss, in
-  steps of one buffer (about 11 ps): their mean hold slack at FF is 19 ps
-  in r19. Trial t12, with 10 ps on those paths, met the target on r19's
-  placement (637 of 1,924), but like t11 it ended with hold misses in the
-  flow's final report (-4.3 ps at FF) after the router's retry, so the
-  electrical ECO's 5 ps margin must also cover the nets that the router
-  reroutes after it.
+- The top's setup at SS is +6.1 ps in r20, against at least +10 ps. The
+  timing ECO kept only 5 ps of setup margin and stopped after one round of
+  SLVT swaps; commit 96dddb2 gives it 15 ps, which read +20.5 ps on r20's
+  routed database (trial t14), but no clean run has built it.
+- The top's worst setup paths are the tap engine's row update, 20 stages
+  from `master_update[145]` (+6.1 to +7.5 ps at SS on four row registers in
+  r20, +16.3 ps in r19). The loop's spine path, from the slices'
+  `perr_data` into the four-way sum, has +68.1 ps in r20 (r19: +17.8 ps)
+  with no spare stage for an arrival register.
+- The electrical ECO times the nets that it changes on their old
+  extracted networks, which hid a hold miss of -4.3 ps in trial t12. A
+  second pass now repairs on the extraction of the first pass's routed
+  database (commit 0ea6bb6). In r20 it found 4.8 ps against its 5 ps margin
+  and added one buffer, but each pass that changes anything costs a full
+  detailed route of about 21 minutes.
 - The electrical ECO's detailed route stopped in trial t11 on an untouched
   cell's pin with no access point beside a new hold buffer (DRT-1231),
-  which ends the session. The flow now keeps the database from before that
+  which ends the session. The flow keeps the database from before that
   route and routes it again with that cell's wires removed
-  (`flow/eco_route_again.tcl`, commit 39b229d), which routed t11 with no
-  violation. r19 did not meet the stop, and the retry has not been through
-  a clean run.
-- The electrical ECO repairs hold to 5 ps before its new buffers and
-  rerouted nets have wires. In trial t11, after the router's retry, the final
-  report read -3.1 ps at FF on one scan link; r19 ended at +4.4 ps in
-  sign-off.
-- The top's setup margin is still thin: +16.3 ps at SS (the tap engine's
-  row update, 20 stages) and +16.6 ps on the slices' `dec_valid` into SRAM
-  0's chip enable (611 um of nets). The loop's spine path, from the slices'
-  `perr_data` into the four-way sum, has +17.8 ps (r18: +12.5 ps) with no
-  spare stage for an arrival register.
-- A slice view times each clock-to-output into the whole capacitance of
-  the top's net. On r19's layouts 31 of the 813 top registers launched by
-  the slices, all in the tap engine at the end of long wires from the
-  slices' outputs, read 5 to 14.8 ps more hold slack through the views
-  than in flat timing (`make view-hold`), where the least of them has
-  14.4 ps. Flat timing, an own check, passes with +3.6 ps at FF.
+  (`flow/eco_route_again.tcl`), which routed t11 and t12 with no violation.
+  r19 and r20 did not meet the stop, so no clean run has used the retry.
+- The top's port budgets count from the register nearest the mean clock
+  arrival at the registers that a session times. Through the slices'
+  views those are the top's own, and flat they include the slices', so the
+  two pick references 6.7 ps (functional mode) and 7.8 ps (shift mode)
+  apart at FF, and hold from the input ports reads that much more slack
+  through the views (`make view-hold`, r20; r19 6.2 and 6.5 ps). No
+  violation is hidden or added; flat timing, an own check, passes with
+  +3.8 ps at FF.
 - Sign-off reads one Liberty a corner, so through the slices it reads hold
   at SS and TT and setup at FF with one-sided views. Flat timing of both
   levels covers every mode and corner.
-- Through the top's shift-mode views, scan_in's setup at SS (10 ns period)
-  reads 20.2 ps above flat timing (run h02), against at most 5 ps. Those
-  paths end at the slices' scan inputs, whose checks in r19's slice views
-  are single values timed from an ideal edge; commit 4dbf639's writer makes
-  them tables over the input transition, and with its slice views of
-  r19's slice the group read +2.6 ps (run h02b, a scratch copy). The views' clock-pin correction assumes the
-  constraints' BUFx4 driver, while the top drives the slices' clock pins
-  with BUFx12f buffers.
-- The slice views that r19 was built and signed off with were written by
-  commit 9179adf's view writer; commit 4dbf639's corrections (clock-pin
-  drive, input transition tables, delay tables only in the early view) have
-  not yet been through a clean run. The hand-off check of h02 read those
-  r19 slice views.
+- The views' clock-pin correction assumes the constraints' BUFx4 driver,
+  while the top drives the slices' clock pins with BUFx12f buffers.
 - Some nets route far longer than estimated, which the electrical ECO
-  repairs at the cost of a second detailed route of about 21 minutes.
-- The block-wide skew is 77.2 ps (r18: 66.5 ps), within 100 ps.
+  repairs at the cost of another detailed route of about 21 minutes.
+- The block-wide skew is 74.3 ps (r18: 66.5 ps), within 100 ps.
 - The slice has 47,518 cells against the planned 29,000, even with two taps
   (see the Sizes section of the specification). The sign-off limits of the
   slice give 58,000 as its planned size, twice the specification's figure.
@@ -210,7 +196,10 @@ constraints (`flow/eco.tcl`), then hold of the data inputs on the shift
 constraints (`flow/eco_shift.tcl`), and then an electrical ECO
 (`flow/eco_route.tcl`) that repairs slew, capacitance and hold on the ECO's
 extracted wires, upsizes the drivers of any pin still over the limit and
-routes again only the nets that changed. `make signoff` takes about three hours on 15 cores (r19: 2 h 51 min). After a change of the
+routes again only the nets that changed. It runs twice: the second pass
+repairs on the extraction of the first pass's routed database
+(`flow/extract.tcl`), and routes nothing where nothing changed. `make
+signoff` takes about three hours on 15 cores (r20: 3 h 08 min). After a change of the
 top's outline or M9 straps, `openroad -exit flow/bumps.tcl` prints the bump
 points for `signoff/walnut_rx.toml`. The reference
 model and its stimulus are rebuilt with `python3 model/gen_cases.py`, which
