@@ -3,8 +3,11 @@ Integration notes
 
 These notes are for the chip team that places the 28 copies of Walnut-RX.
 Figures are those of run r20, the clean ``make signoff`` of commit 0ea6bb6
-that gave SIGNOFF PASS at both levels (release 1.1), unless another run is
-named.
+that gave SIGNOFF PASS at both levels, unless another run is named.
+Release 1.1's layouts are those of run r21 (commit 96dddb2): its slice is
+r20's byte for byte, and its top differs by the timing ECO's Vt swaps on
+seven setup paths (setup +20.5 ps at SS against r20's +6.1 ps; its clock
+figures, hold buffers and hold equal r20's).
 
 Views
 -----

@@ -9,8 +9,9 @@ ended with hold misses at FF in the flow's final report. This record
 traces those misses to the electrical ECO, covers the fix (a second pass
 on the extraction of the first pass's routed database), trial t13, the
 clean run r20 at commit 0ea6bb6, its hand-off run h03 and release runs v4
-and v5, and the setup miss that r20 showed in the timing ECO, with trial
-t14.
+and v5, the setup miss that r20 showed in the timing ECO, with trial t14,
+and the clean run r21 at commit 96dddb2 with release runs v6 and v7, on
+which release 1.1 now stands.
 
 Why the electrical ECO left hold misses
 ---------------------------------------
@@ -287,18 +288,48 @@ Release runs v4 and v5
 0ea6bb6: walnut_slice (run v4, 6 cores, started after r20's slice
 sign-off while the top was in layout) gave SIGNOFF PASS with 28 checks
 passed; walnut_rx (run v5, 8 cores, after ``make signoff`` had ended) gave
-SIGNOFF PASS with 30 passed, in 23 minutes. Release 1.1 is declared on
-these two runs. Its layouts are r20's, built by commit 0ea6bb6.
+SIGNOFF PASS with 30 passed, in 23 minutes. Release 1.1 was declared on
+these two runs first, with r20's setup miss; it now stands on r21.
+
+Run r21 and release runs v6 and v7
+----------------------------------
+
+``make signoff`` at commit 96dddb2 (the timing ECO's 15 ps setup margin)
+in a fresh worktree with an empty build folder, on 15 cores, from 13:50 to
+16:54 (3 h 04 min), exit status 0, beside r20's hand-off runs and trial t14. The
+slice's GDS and timing views came out byte for byte as r20's, and the top
+as trial t14's (the same final netlist): the timing ECO swapped 57 cells on
+7 paths to SLVT (``Setup round 0: 7 paths, 57 cells to SLVT``, +17.8 ps),
+and the two electrical ECO passes made the same changes as in r20 (141
+cells and 279 nets, then 1 hold buffer on 2 nets), both routed with 0
+violations.
+
+- Sign-off: walnut_slice SIGNOFF PASS (27 passed; setup +31.4 ps at SS,
+  hold +5.1 ps at FF); walnut_rx SIGNOFF PASS (29 passed; setup +20.5 ps
+  at SS, hold +4.7 ps at FF, worst slew 283 ps at SS against 320, power
+  177.56 mW).
+- Own checks: OWN CHECKS PASS, with the figures of r20 except flat setup
+  at SS, +20.5 ps, and the top's SLVT share, 3.87% (746 of 19,292 cells).
+- Hold buffers: 1,945, the same groups as r20 (629 launched by the
+  slices), 141.8 um2 and 265.3 nW.
+- ``signoff run --release`` on r21's build, in its worktree: walnut_slice
+  (run v6, started after r21's slice sign-off) SIGNOFF PASS with 28
+  passed, walnut_rx (run v7, started beside r21's own sign-off of the top)
+  SIGNOFF PASS with 30 passed.
+
+Release 1.1 is declared on v6 and v7. Its layouts are r21's, built by
+commit 96dddb2. The hand-off checks (h03) ran on r20's build: r21's slice
+views are r20's byte for byte, and its top's views were not written or
+compared with flat timing.
 
 Not done or not checked
 -----------------------
 
-- The top's setup at SS, +6.1 ps, misses the target of at least +10 ps.
-  Commit 96dddb2 raises the timing ECO's margin to 15 ps; trial t14 showed
-  +20.5 ps with it on r20's routed database, but no clean run of that
-  commit has been signed off and released here.
+- ``make handoff``, ``make model-ports`` and ``make view-hold`` did not
+  run on r21's build; the figures of h03 are r20's. The top's views of r21
+  differ from r20's by the timing ECO's Vt swaps.
 - The router's retry (``flow/eco_route_again.tcl``) did not trigger in
-  r20, so it has run only in trials t11 and t12.
+  r20 or r21, so it has run only in trials t11 and t12.
 - ``make view-hold`` and ``make model-ports`` are not among the own checks
   that ``make signoff`` runs; they ran by hand on r20's build (h03).
 - The shift-mode false path's assertion is the scan shift simulation at

@@ -81,3 +81,7 @@ slice's core or the top's die.
    v4, slice, 0ea6bb6, "signoff run --release on r20's build; SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Electrical ECO in two passes, clean run r20 and release 1.1"
    v5, top, 0ea6bb6, "signoff run --release on r20's build; SIGNOFF PASS", +6.1, 0, +4.7 (FF), 0, 0, "13,695", "67,791", "Electrical ECO in two passes, clean run r20 and release 1.1"
    h03, "top, slice", 0ea6bb6, "make handoff, model-ports, view-hold, worst-paths, clock-regions on r20's build; all 40 port groups within +2.4 and -3.3 ps of flat; no hold violation hidden or added by the views", --, --, --, --, --, --, --, "Electrical ECO in two passes, clean run r20 and release 1.1"
+   r21, slice, 96dddb2, "clean make signoff; SIGNOFF PASS; GDS and views equal r20's", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Electrical ECO in two passes, clean run r20 and release 1.1"
+   r21, top, 96dddb2, "clean make signoff; SIGNOFF PASS, OWN CHECKS PASS; 1,945 hold buffers (629 launched by the slices)", +20.5, 0, +4.7 (FF), 0, 0, "13,695", "67,791", "Electrical ECO in two passes, clean run r20 and release 1.1"
+   v6, slice, 96dddb2, "signoff run --release on r21's build; SIGNOFF PASS", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Electrical ECO in two passes, clean run r20 and release 1.1"
+   v7, top, 96dddb2, "signoff run --release on r21's build; SIGNOFF PASS", +20.5, 0, +4.7 (FF), 0, 0, "13,695", "67,791", "Electrical ECO in two passes, clean run r20 and release 1.1"

@@ -13,8 +13,8 @@ walnut_rx,exceptions,14
 walnut_rx,hold_slack_ns,0.004728
 walnut_rx,max_delays_ns,2.823
 walnut_rx,period_ns,0.941
-walnut_rx,power_mw,177.563
-walnut_rx,setup_slack_ns,0.006118
+walnut_rx,power_mw,177.564
+walnut_rx,setup_slack_ns,0.020469
 walnut_rx,synth_cells,13695
 walnut_rx,timed_endpoints,13368
 walnut_rx,wire_length_um,287538

@@ -16,18 +16,19 @@ south, and the SRAMs and the top's logic in the east strip.*
 ## Status
 
 **Release 1.1.** `signoff run --release` gave SIGNOFF PASS at walnut_slice
-(run v4) and at walnut_rx (run v5) on the build of run r20, the clean
-`make signoff` of commit 0ea6bb6 that rebuilt both levels to GDS from an
+(run v6) and at walnut_rx (run v7) on the build of run r21, the clean
+`make signoff` of commit 96dddb2 that rebuilt both levels to GDS from an
 empty build folder and gave SIGNOFF PASS at walnut_slice (27 checks
 passed) and at walnut_rx (29 passed), with every own check passing (`OWN
 CHECKS PASS`; record "Electrical ECO in two passes, clean run r20 and
-release 1.1"). The figures below come from that build, and `make handoff`
-built the views of both levels from it (run h03). `make signoff` at commit
-0ea6bb6 rebuilds r20's layouts. Release 1.1 was first declared on run r19
-(commit 9179adf, record "Early timing views, hold after routing and
-release 1.1"), which missed two of its targets; r20 is its build now. The
-later commit 96dddb2 raises the timing ECO's setup margin (below), which a
-clean run has not yet built.
+release 1.1"). `make signoff` at commit 96dddb2 rebuilds r21's layouts.
+The clean run r20 (commit 0ea6bb6, release runs v4 and v5) came before
+it and differs only in the top's timing ECO, whose 5 ps setup margin left
+the top at +6.1 ps; r21's slice is r20's byte for byte. `make handoff`
+built the views of both levels from r20's build (run h03); r21's top
+views were not compared with flat timing. Release 1.1 was first declared
+on run r19 (commit 9179adf, record "Early timing views, hold after
+routing and release 1.1"), which missed two of its targets.
 
 Against release 1.0 (run r18, commit 69d530f; its record gives how it was
 built, and `make signoff` at that commit rebuilds it):
@@ -48,50 +49,50 @@ built, and `make signoff` at that commit rebuilds it):
 - The top's hold buffers fell from 5,979 to 1,945 (435.9 to 141.8 um2 of
   cells, 856 to 265 nW of leakage at TT), 629 of them launched by the
   slices; its placed cells from 23,399 to 19,292, and its full-load power
-  from 178.6 to 177.6 mW. Hold at FF rose from +1.6 to +4.7 ps.
+  from 178.6 to 177.6 mW. Setup at SS rose from +11.6 to +20.5 ps, hold at
+  FF from +1.6 to +4.7 ps.
+- The timing ECO keeps 15 ps of setup margin at SS, as the repairs before
+  it do.
 - The hand-off views of both levels lie within 2.4 ps above and 3.3 ps
   below flat timing in all 40 port groups of both modes (run h03, `make
   model-ports`; the slice's within 0.4 ps), and the shift SDC reads in
   plain OpenSTA with every register clocked and sign-off's worst slacks.
 
-Missed: the top's setup at SS is +6.1 ps, against at least +10 ps (r18
-+11.6 ps, r19 +16.3 ps). The timing ECO, the top's last setup repair,
-swapped paths to SLVT only while they had under 5 ps, and stopped after
-one round at +6.0 ps. Commit 96dddb2 gives it 15 ps, the margin of the
-repairs before it; on r20's routed database (trial t14) that read
-+20.5 ps in sign-off's slack check, with the same hold buffers and hold.
-Earlier clean runs: r19 (commit 9179adf), r18 (commit 69d530f, release
+Every target of the release is met. The hand-off band was measured on
+r20's views (run h03).
+
+Earlier clean runs: r20 (commit 0ea6bb6), r19 (commit 9179adf), r18 (commit 69d530f, release
 1.0) and r13 (cc54609) passed at both levels; r15 (cd4f731) failed at
 walnut_rx.
 
-The figures below are those of r20 unless a run is named.
+The figures below are those of r21 unless another run is named; h03 ran on r20's build, whose slice is r21's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (sustained workload) | 32 bits per cycle | 32.00 | r20 sign-off |
+| throughput (sustained workload) | 32 bits per cycle | 32.00 | r21 sign-off |
 | latency, adc_data to dec_data | fixed, 11 cycles | 11, checked in every bench run | s05 |
 | mutants caught | 85% of all, 70% of control | slice 30 of 30 (control 20 of 20) with its own bench, 29 of 30 (19 of 20) by the top's bench alone; top 29 of 30 (19 of 20), whose two survivors are unreachable at its ports (proofs) | s08, s09, f01 |
 | line and branch coverage | 90% | slice 100% and 100%, top 99.4% and 99.3% | s07 |
-| slice sign-off | SIGNOFF PASS | PASS (setup +31.4 ps at SS, hold +5.1 ps at FF) | r20 |
-| top sign-off | SIGNOFF PASS | PASS (setup +6.1 ps at SS, hold +4.7 ps at FF; worst slew 283 ps at SS against 320) | r20 |
-| top setup margin | at least +10 ps at SS | +6.1 ps (missed); +20.5 ps in trial t14 with commit 96dddb2, not yet through a clean run | r20, t14 |
-| flat timing, both levels | no violation | setup +6.1 ps at SS, hold +3.8 ps at FF (func) and +4.7 ps (shift), 48 of 48 | r20 |
-| dsp_clk insertion delay | at most 595 ps | 405.3 ps (flat, SS) | r20 |
-| skew in a slice, block-wide | 80 ps, 100 ps | 16.2 ps, 74.3 ps (flat, SS) | r20 |
-| slice clock pins | within 20 ps | 1.1 ps (flat, SS) | r20 |
-| cfg_clk insertion, skew, skew to dsp_clk at crossings | 595, 100, 100 ps | 384.9, 12.6, 45.5 ps (flat, SS) | r20 |
-| clock-gate enable timing (flat, propagated clocks, no exception on an enable) | no violation | setup +55.0 ps at SS, hold +439.0 ps at FF (func); shift setup over 9 ns, hold +439.0 ps | r20 |
-| idle power, all regional gates closed | at most 15% of full load | 2.42% (3.50 of 144.56 mW at TT, activity of the sustained workload on the final netlists without delays, SRAMs apart; an estimate) | r20 |
-| full-load power (sign-off, TT, workload) | none | 177.6 mW at the top with 34.28 mW for each slice (zero-delay activity; the SRAMs' from their typical-only Liberty; an estimate) | r20 |
-| top hold buffers | at most 3,000, at most 800 launched by the slices | 1,945; 629 launched by the slices | r20 |
+| slice sign-off | SIGNOFF PASS | PASS (setup +31.4 ps at SS, hold +5.1 ps at FF) | r21 |
+| top sign-off | SIGNOFF PASS | PASS (setup +20.5 ps at SS, hold +4.7 ps at FF; worst slew 283 ps at SS against 320) | r21 |
+| top setup margin | at least +10 ps at SS | +20.5 ps (r20, with the ECO's old 5 ps margin: +6.1 ps) | r21 |
+| flat timing, both levels | no violation | setup +20.5 ps at SS, hold +3.8 ps at FF (func) and +4.7 ps (shift), 48 of 48 | r21 |
+| dsp_clk insertion delay | at most 595 ps | 405.3 ps (flat, SS) | r21 |
+| skew in a slice, block-wide | 80 ps, 100 ps | 16.2 ps, 74.3 ps (flat, SS) | r21 |
+| slice clock pins | within 20 ps | 1.1 ps (flat, SS) | r21 |
+| cfg_clk insertion, skew, skew to dsp_clk at crossings | 595, 100, 100 ps | 384.9, 12.6, 45.5 ps (flat, SS) | r21 |
+| clock-gate enable timing (flat, propagated clocks, no exception on an enable) | no violation | setup +55.0 ps at SS, hold +439.0 ps at FF (func); shift setup over 9 ns, hold +439.0 ps | r21 |
+| idle power, all regional gates closed | at most 15% of full load | 2.42% (3.50 of 144.56 mW at TT, activity of the sustained workload on the final netlists without delays, SRAMs apart; an estimate) | r21 |
+| full-load power (sign-off, TT, workload) | none | 177.6 mW at the top with 34.28 mW for each slice (zero-delay activity; the SRAMs' from their typical-only Liberty; an estimate) | r21 |
+| top hold buffers | at most 3,000, at most 800 launched by the slices | 1,945; 629 launched by the slices | r21 |
 | hand-off views against flat timing | 5 ps above to 25 ps below, every port group | +2.4 to -3.3 ps in 40 of 40 groups (slice +0.4 to -0.2 ps) | h03 |
-| slice utilization | 62% | 67.9% after routing (62.3% at floorplan) | r20 |
-| channels between slices | at most 12 um | 10.02 um | r20 |
-| SLVT share | at most 32% per level | slice 5.60%, top 3.74% | r20 |
-| static IR drop | 3% per rail, 2.5% top and 0.5% slice | slice 0.29% and 0.26%, top 2.25% and 2.09%, sum 2.53% and 2.35% (VDD, VSS; each SRAM counted at 6.99 mW, an estimate) | r20 |
-| outline | 11,380 um2 slice, 67,800 um2 top | 11,371 um2 and 67,791 um2 | r20 |
-| slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r20 |
-| top size | 13,000 cells planned | 13,695 after synthesis, 19,292 placed (1,945 hold buffers) | r20 |
+| slice utilization | 62% | 67.9% after routing (62.3% at floorplan) | r21 |
+| channels between slices | at most 12 um | 10.02 um | r21 |
+| SLVT share | at most 32% per level | slice 5.60%, top 3.87% | r21 |
+| static IR drop | 3% per rail, 2.5% top and 0.5% slice | slice 0.29% and 0.26%, top 2.25% and 2.09%, sum 2.53% and 2.35% (VDD, VSS; each SRAM counted at 6.99 mW, an estimate) | r21 |
+| outline | 11,380 um2 slice, 67,800 um2 top | 11,371 um2 and 67,791 um2 | r21 |
+| slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r21 |
+| top size | 13,000 cells planned | 13,695 after synthesis, 19,292 placed (1,945 hold buffers) | r21 |
 
 Run records and the table of runs are in `runs/`. The documents are in
 `doc/`: the Walnut-RX specification (function, arithmetic, clocking,
@@ -100,13 +101,9 @@ outcomes), the Design review of the plan, and the Integration notes.
 
 ## Open items and known weaknesses
 
-- The top's setup at SS is +6.1 ps in r20, against at least +10 ps. The
-  timing ECO kept only 5 ps of setup margin and stopped after one round of
-  SLVT swaps; commit 96dddb2 gives it 15 ps, which read +20.5 ps on r20's
-  routed database (trial t14), but no clean run has built it.
 - The top's worst setup paths are the tap engine's row update, 20 stages
   from `master_update[145]` (+6.1 to +7.5 ps at SS on four row registers in
-  r20, +16.3 ps in r19). The loop's spine path, from the slices'
+  r20, before the ECO's new margin; +20.5 ps in r21, +16.3 ps in r19). The loop's spine path, from the slices'
   `perr_data` into the four-way sum, has +68.1 ps in r20 (r19: +17.8 ps)
   with no spare stage for an arrival register.
 - The electrical ECO times the nets that it changes on their old
@@ -120,7 +117,7 @@ outcomes), the Design review of the plan, and the Integration notes.
   which ends the session. The flow keeps the database from before that
   route and routes it again with that cell's wires removed
   (`flow/eco_route_again.tcl`), which routed t11 and t12 with no violation.
-  r19 and r20 did not meet the stop, so no clean run has used the retry.
+  r19, r20 and r21 did not meet the stop, so no clean run has used the retry.
 - The top's port budgets count from the register nearest the mean clock
   arrival at the registers that a session times. Through the slices'
   views those are the top's own, and flat they include the slices', so the
