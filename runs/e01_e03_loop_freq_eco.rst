@@ -145,8 +145,20 @@ synthesized cells           13,695            13,777
 
 The worst hold path at FF is the same in both releases,
 ``access_word[2]_reg`` into SRAM 3's ``addr_in[2]``, and lost 1.4 ps in the
-shift mode. It does not touch the patch; its wires are among those the
-router moved or beside them (not traced further).
+shift mode. Its cells and wires are unchanged; its neighbour is not.
+Comparing the start and final DEFs that sign-off's frozen check writes, net
+by net: the patch's address decode (``loop_freq_state``) joins
+``axi_araddr[2]``'s buffered net ``net2997``, which the ECO removes and
+routes again whole. Its old route had an M3 run of 14.8 um on the next
+track beside ``u_capture.address[2]``, the net from ``_15796_`` to
+``addr_in[2]``; its new route leaves that track. The address net's load at
+FF fell from 8.98 to 8.21 fF of coupling and wire, so ``_15796_`` is 1.0 ps
+faster and its wire 0.3 ps, and the path 1.4 ps. Of the other changed
+nets, one more runs within 0.5 um of it on its layers (``net2998``, also an
+address input's net that the decode joins): it keeps its one adjacent run of
+1.85 um and adds 6.6 um three tracks away. The rerouted net is one that the patch must touch, so
+the loss is the price of the decode's connection, not of the router's
+freedom.
 
 The new paths (``make loop-freq-paths``, one corner a session)::
 

@@ -133,8 +133,11 @@ outcomes), the Design review of the plan, and the Integration notes.
   is the same design in every reachable state, and failed equivalence
   (trial e02).
 - The top's worst hold path at FF, `access_word[2]_reg` into SRAM 3, lost
-  1.4 ps in the shift mode in e03 (+3.3 ps), though the patch does not
-  touch it; the router moved 81 nets next to the ECO's.
+  1.4 ps in the shift mode in e03 (+3.3 ps). Its cells and wires are
+  unchanged, but `axi_araddr[2]`'s buffered net, which the patch's address
+  decode joins and the ECO routes again whole, no longer runs on the next
+  M3 track beside it, so its load fell by 0.77 fF (record "LOOP_FREQ by
+  functional ECO").
 
 - The top's worst setup paths are the tap engine's row update, 20 stages
   from `master_update[145]` (+6.1 to +7.5 ps at SS on four row registers in
