@@ -7,7 +7,9 @@ that gave SIGNOFF PASS at both levels, unless another run is named.
 Release 1.1's layouts are those of run r21 (commit 96dddb2): its slice is
 r20's byte for byte, and its top differs by the timing ECO's Vt swaps on
 seven setup paths (setup +20.5 ps at SS against r20's +6.1 ps; its clock
-figures, hold buffers and hold equal r20's).
+figures, hold buffers and hold equal r20's). Release 1.2's layouts are
+those of run r22 (commit 368a8f3): its slice and its top before the ECO
+are r21's byte for byte, and its ECO'd top is trial e03's byte for byte.
 
 Views
 -----
@@ -77,14 +79,14 @@ and both levels lay within 0.5 ps of flat timing. These figures come from
 slice views written again at SS and FF with the other driver in a scratch
 folder, on release 1.1's build; the shipped slice views are unchanged.
 
-Release 1.2's top (trial e03 of the ECO, on a copy of r21's build) gave the
-same picture (run h04): every top port group within 2.4 ps above and 3.3 ps
+Release 1.2's top gave the same picture on the clean run r22 (run h05), as
+on trial e03's copy of r21's build before it (run h04): every top port group within 2.4 ps above and 3.3 ps
 below flat timing, and at FF no hold violation hidden or added by the views,
 with the top's registers fed from its ports reading 6.8 ps more slack
 through the views in both modes (release 1.1: 6.7 and 7.8 ps). Its views
 name the cell and library ``walnut_rx``, as release 1.1's do, and are made
-by ``make handoff TOP_DESIGN=walnut_rx_eco`` into ``build/handoff_eco/``.
-They were not yet made from a clean build of release 1.2.
+by ``make handoff TOP_DESIGN=walnut_rx_eco`` into ``build/handoff_eco/``;
+h05's equal h04's byte for byte, apart from the SPEF files' date lines.
 
 A tool that reads one Liberty per corner should take the late views at SS
 and TT and the early view at FF, as this block's sign-off does. Setup at
@@ -237,7 +239,7 @@ The read path is the block's one transfer from dsp_clk to cfg_clk whose
 data changes in every dsp cycle. It is timed as a single-cycle path between
 the synchronous pair, with no exception, so it relies on the same edge
 alignment of the two clock ports as the rest of the block. On release 1.2's
-ECO'd database (trial e03) it has +627.4 ps of setup slack at SS and
+ECO'd database (run r22, the same as trial e03's) it has +627.4 ps of setup slack at SS and
 +26.1 ps of hold slack at FF, with the loop's and cfg's clocks within
 -3.9 to +16.3 ps of each other at its registers (SS, launch minus capture;
 -2.8 to +9.5 ps at FF).

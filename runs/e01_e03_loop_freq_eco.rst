@@ -20,21 +20,21 @@ frozen RTL), with the state machine of the AXI port coded as before.
 ``flow/func_eco.tcl`` writes the patch into the routed top by hand, as the
 specification's section Release 1.2 as an ECO derives it. In e03:
 
-====================== ===== ============== ===================================
-cells                  count kind           place
-====================== ===== ============== ===================================
-``loop_freq_zero0..2``     3 NOR3x1         beside ``u_axi.state[2]_reg``
-``loop_freq_qualify``      1 AND5x1         the three above, not ACCESS, not
-                                            READ_RESPONSE
-``loop_freq_state``        1 NOR2x1         READ_ACCEPT and not araddr[2]
-``loop_freq_select``       1 AND5x1         with the cfg reset, araddr[3:4]
-``loop_freq_load_n``       1 NAND2x2        beside the integral, with the dsp
-                                            reset
-``loop_freq_load_buffer``  1 BUFx6f         drives the 24 gates below
-``loop_freq_term0..23``   24 NOR2x2         each beside its integral register
-``loop_freq_data0..31``   32 OR2x2          each beside its ``axi_rdata``
-                                            register
-====================== ===== ============== ===================================
+=========================== ===== ============== ===================================
+cells                       count kind           place
+=========================== ===== ============== ===================================
+``loop_freq_zero0..2``          3 NOR3x1         beside ``u_axi.state[2]_reg``
+``loop_freq_qualify``           1 AND5x1         the three above, not ACCESS, not
+                                                 READ_RESPONSE
+``loop_freq_state``             1 NOR2x1         READ_ACCEPT and not araddr[2]
+``loop_freq_select``            1 AND5x1         with the cfg reset, araddr[3:4]
+``loop_freq_load_n``            1 NAND2x2        beside the integral, with the dsp
+                                                 reset
+``loop_freq_load_buffer``       1 BUFx6f         drives the 24 gates below
+``loop_freq_term0..23``        24 NOR2x2         each beside its integral register
+``loop_freq_data0..31``        32 OR2x2          each beside its ``axi_rdata``
+                                                 register
+=========================== ===== ============== ===================================
 
 64 cells, all LVT, 7.4 um2. The repair stage added none: no repeater and
 no hold buffer.
@@ -221,9 +221,9 @@ parasitics. That confirms the cause given for e01 above.
 Not run
 -------
 
-- The clean ``make signoff`` of release 1.2 and ``signoff run --release`` at
-  both levels on its build. As a preview, ``signoff run
-  signoff/walnut_rx_eco.toml --release`` on e03's build (run v8) gave SIGNOFF
-  PASS with 32 checks passed, the record among them.
-- The hand-off on the ECO'd database of a clean run.
+- Nothing in this record ran on a clean build. The clean run r22, the
+  release runs v9 and v10 and the hand-off h05 on r22's build are in the
+  record "Clean run r22 and release 1.2": r22's ECO'd top is e03's byte for
+  byte. Before them, ``signoff run signoff/walnut_rx_eco.toml --release`` on
+  e03's build (run v8, a preview) gave SIGNOFF PASS with 32 checks passed.
 - The DRT-1231 retry did not run; e03's route did not stop.

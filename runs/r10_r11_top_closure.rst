@@ -1,5 +1,5 @@
 Top power grid, clock trunks and hold closure
-============================================
+=============================================
 
 Runs r10 and r11 rebuilt walnut_rx from its power grid against the routed
 slice of r07 (slice views unchanged), to close what run r09 left open: the

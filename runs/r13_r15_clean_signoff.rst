@@ -1,5 +1,5 @@
 Clean sign-off runs, east strip tree and hold causes
-===================================================
+====================================================
 
 Until run r13 both levels had passed sign-off, but on layouts built at
 different commits and never by one ``make signoff``. Run r13 is that run at
@@ -10,7 +10,7 @@ which has them all: the slice passed and the top failed three checks. Runs
 r16 and r17 were trials of the fixes that followed.
 
 Run r13: clean sign-off at commit cc54609
-----------------------------------------
+-----------------------------------------
 
 ``make signoff`` in a fresh checkout of cc54609, with ``build/`` a new empty
 folder, on 15 cores shared with other work (wall times from the files' dates):
@@ -233,7 +233,7 @@ function only at TAPS = 3 or only saves clock power. The scan flush takes
 each chain's length and polarity from the stitch record (run x02).
 
 Run r15: clean sign-off at commit cd4f731
-----------------------------------------
+-----------------------------------------
 
 ``make signoff`` in a fresh checkout of cd4f731, as r13, with the slice's
 sign-off beside the top's layout:
@@ -295,7 +295,7 @@ registers were still on the wrong tree), moved the three slew drivers to
 SLVT and kept setup at +19.8 ps.
 
 Runs r16 and r17: trials of the fixes
-------------------------------------
+-------------------------------------
 
 Both trials rebuilt the top from r15's placed database, against r15's slice
 and its views, with the flow as committed, run stage by stage as the

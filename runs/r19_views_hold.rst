@@ -1,5 +1,5 @@
 Early timing views, hold after routing and release 1.1
-=====================================================
+======================================================
 
 Release 1.0 (run r18) carried 5,979 hold buffers at the top, 14% of its
 cell area, and its timing views gave every arc one table, the latest

@@ -90,3 +90,8 @@ slice's core or the top's die.
    e03, top, 4df5c4d, "functional ECO: 64 patch cells, no repair, 218 nets rerouted, 20 min at 8 threads; signoff walnut_rx_eco SIGNOFF PASS (31)", +20.4, 0, +3.3 (FF), 0, 0, "13,777", "67,791", "LOOP_FREQ by functional ECO"
    h04, "top, slice", 83b4780, "make handoff, model-ports, view-hold, clock-regions, worst-paths with TOP_DESIGN=walnut_rx_eco on a copy of e03's build; 40 of 40 port groups within +2.4 and -3.3 ps of flat; no hold violation hidden or added by the views", --, --, --, --, --, --, --, "LOOP_FREQ by functional ECO"
    v8, top, db3021a, "signoff run signoff/walnut_rx_eco.toml --release on e03's build (a preview, not a clean build); SIGNOFF PASS (32)", +20.4, 0, +3.3 (FF), 0, 0, "13,777", "67,791", "LOOP_FREQ by functional ECO"
+   r22, slice, 368a8f3, "clean make signoff; SIGNOFF PASS (27); GDS and views equal r21's", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Clean run r22 and release 1.2"
+   r22, top, 368a8f3, "clean make signoff: walnut_rx to GDS (equal to r21's), the functional ECO (equal to e03's: 64 cells, 218 nets rerouted); walnut_rx_eco SIGNOFF PASS (31), OWN CHECKS PASS", +20.4, 0, +3.3 (FF), 0, 0, "13,777", "67,791", "Clean run r22 and release 1.2"
+   v9, slice, 368a8f3, "signoff run --release on r22's build; SIGNOFF PASS (28)", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Clean run r22 and release 1.2"
+   v10, top, 368a8f3, "signoff run signoff/walnut_rx_eco.toml --release on r22's build; SIGNOFF PASS (32)", +20.4, 0, +3.3 (FF), 0, 0, "13,777", "67,791", "Clean run r22 and release 1.2"
+   h05, "top, slice", 368a8f3, "make handoff, model-ports, view-hold, clock-regions, worst-paths with TOP_DESIGN=walnut_rx_eco, and loop-freq-paths, on r22's build; 40 of 40 port groups within +2.4 and -3.3 ps of flat; no hold violation hidden or added by the views; all equal to h04's", --, --, --, --, --, --, --, "Clean run r22 and release 1.2"

@@ -8,41 +8,52 @@ slices and decodes the precoded duobinary, and delivers 32 bits. It is built
 as a top, `walnut_rx`, over four copies of one hardened partition,
 `walnut_slice`, with four 256x64 capture SRAMs and AXI4-Lite registers.
 
-<img src="runs/r20_walnut_rx_final.png" width="260" alt="walnut_rx routed, run r20">
+<img src="runs/r22_walnut_rx_eco_final.png" width="260" alt="walnut_rx of release 1.2, routed, run r22">
 
-*walnut_rx routed (run r20): the four slices in a column, slice 0 at the
-south, and the SRAMs and the top's logic in the east strip.*
+*walnut_rx of release 1.2, routed (run r22): the four slices in a column,
+slice 0 at the south, and the SRAMs and the top's logic in the east strip.*
 
 ## Status
 
-**Release 1.2, in progress.** Release 1.2 adds one read-only register,
-`LOOP_FREQ` at 0x0018, which gives software the carrier loop's frequency
-estimate (the Walnut-RX interface, Frequency estimate). It is made as a
-functional ECO on the signed-off top of release 1.1, not by a new build:
-the RTL, model and testbench changes are patches in `eco/` that make applies
-to a copy of the sources in `build/eco`, and `flow/func_eco.tcl` writes a
-64-cell patch into the routed top, with no start cell moved and the clock
-tree, pins and M8 and M9 unchanged (the specification, Release 1.2 as an
-ECO). On a copy of r21's build the ECO took 20 minutes at 8 threads to GDS
-(trial e03), and `signoff run signoff/walnut_rx_eco.toml` gave SIGNOFF PASS
-(31 checks) and every own check passed on the ECO'd top (`OWN CHECKS
-PASS`), with 64 cells added, 218 of 20,355 signal nets rerouted, setup
-+20.4 ps at SS and hold +3.3 ps at FF (record "LOOP_FREQ by functional
-ECO"). The new read path has +627.4 ps of setup at SS and
-+26.1 ps of hold at FF, with -3.9 to +16.3 ps of skew between its clocks.
-A `--release` run of walnut_rx_eco on the same build (v8, a preview) passed
-too.
-The clean `make signoff` of release 1.2 and its `--release` runs have not
-run yet, so release 1.1 below still stands and the table gives its
-figures.
+**Release 1.2.** `signoff run --release` gave SIGNOFF PASS at
+walnut_slice (run v9, 28 checks passed) and at walnut_rx_eco, the ECO'd
+top (run v10, 32 passed), on the build of run r22: the clean `make
+signoff` of commit 368a8f3, which rebuilt both levels to GDS from an empty
+build folder, applied the ECO and gave SIGNOFF PASS at walnut_slice (27
+checks passed) and at walnut_rx_eco (31 passed), with every own check of
+the ECO'd top passing (`OWN CHECKS PASS`; record "Clean run r22 and
+release 1.2"). `make signoff` at commit 368a8f3 rebuilds release 1.2.
 
-**Release 1.1.** `signoff run --release` gave SIGNOFF PASS at walnut_slice
+Release 1.2 adds one read-only register, `LOOP_FREQ` at 0x0018, which
+gives software the carrier loop's frequency estimate (the Walnut-RX
+interface, Frequency estimate). It is made as a functional ECO on the
+signed-off top of release 1.1, not by a new build: the RTL, model and
+testbench changes are patches in `eco/` that make applies to a copy of the
+sources in `build/eco`, and `flow/func_eco.tcl` writes a 64-cell patch into
+the routed top, with no start cell moved and the clock tree, pins and M8
+and M9 unchanged (the specification, Release 1.2 as an ECO). In r22 the ECO
+took 24.5 minutes at 8 threads from release 1.1's final database to GDS,
+added 64 cells and rerouted 218 of 20,355 signal nets; the top's setup is
++20.4 ps at SS and its hold +3.3 ps at FF. The new read path has +627.4 ps
+of setup at SS and +26.1 ps of hold at FF, with -3.9 to +16.3 ps of skew
+between its clocks (record "LOOP_FREQ by functional ECO", where the ECO
+was developed in trials e01 to e03 on a copy of r21's build). r22's slice
+and its top before the ECO are r21's byte for byte, and its ECO'd top is
+trial e03's. On r22's build, the hand-off of the ECO'd top
+(run h05, `make handoff model-ports view-hold clock-regions worst-paths
+TOP_DESIGN=walnut_rx_eco`) put all 40 port groups within +2.4 and -3.3 ps
+of flat timing, hid or added no hold violation, and gave views equal to
+those of e03's copy (run h04).
+
+**Release 1.1**, the top without `LOOP_FREQ`, stands as it was declared:
+`signoff run --release` gave SIGNOFF PASS at walnut_slice
 (run v6) and at walnut_rx (run v7) on the build of run r21, the clean
 `make signoff` of commit 96dddb2 that rebuilt both levels to GDS from an
 empty build folder and gave SIGNOFF PASS at walnut_slice (27 checks
 passed) and at walnut_rx (29 passed), with every own check passing (`OWN
 CHECKS PASS`; record "Electrical ECO in two passes, clean run r20 and
-release 1.1"). `make signoff` at commit 96dddb2 rebuilds r21's layouts.
+release 1.1"). `make signoff` at commit 96dddb2 rebuilds r21's layouts, and so does
+r22's build up to the ECO (`build/walnut_slice/` and `build/walnut_rx/`).
 The clean run r20 (commit 0ea6bb6, release runs v4 and v5) came before
 it and differs only in the top's timing ECO, whose 5 ps setup margin left
 the top at +6.1 ps; r21's slice is r20's byte for byte. `make handoff`
@@ -51,7 +62,7 @@ views were not compared with flat timing. Release 1.1 was first declared
 on run r19 (commit 9179adf, record "Early timing views, hold after
 routing and release 1.1"), which missed two of its targets.
 
-Against release 1.0 (run r18, commit 69d530f; its record gives how it was
+Release 1.1 against release 1.0 (run r18, commit 69d530f; its record gives how it was
 built, and `make signoff` at that commit rebuilds it):
 
 - The slices' timing views give each output its own earliest
@@ -86,34 +97,35 @@ Earlier clean runs: r20 (commit 0ea6bb6), r19 (commit 9179adf), r18 (commit 69d5
 1.0) and r13 (cc54609) passed at both levels; r15 (cd4f731) failed at
 walnut_rx.
 
-The figures below are those of r21 unless another run is named; h03 ran on r20's build, whose slice is r21's.
+The figures below are those of release 1.2, run r22, unless another run is named.
+r22's slice is r21's byte for byte, so figures of the slice alone hold for both releases.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (sustained workload) | 32 bits per cycle | 32.00 | r21 sign-off |
+| throughput (sustained workload) | 32 bits per cycle | 32.00 | r22 sign-off |
 | latency, adc_data to dec_data | fixed, 11 cycles | 11, checked in every bench run | s05 |
-| mutants caught | 85% of all, 70% of control | slice 30 of 30 (control 20 of 20) with its own bench, 29 of 30 (19 of 20) by the top's bench alone; top 29 of 30 (19 of 20), whose two survivors are unreachable at its ports (proofs) | s08, s09, f01 |
-| line and branch coverage | 90% | slice 100% and 100%, top 99.4% and 99.3% | s07 |
-| slice sign-off | SIGNOFF PASS | PASS (setup +31.4 ps at SS, hold +5.1 ps at FF) | r21 |
-| top sign-off | SIGNOFF PASS | PASS (setup +20.5 ps at SS, hold +4.7 ps at FF; worst slew 283 ps at SS against 320) | r21 |
-| top setup margin | at least +10 ps at SS | +20.5 ps (r20, with the ECO's old 5 ps margin: +6.1 ps) | r21 |
-| flat timing, both levels | no violation | setup +20.5 ps at SS, hold +3.8 ps at FF (func) and +4.7 ps (shift), 48 of 48 | r21 |
-| dsp_clk insertion delay | at most 595 ps | 405.3 ps (flat, SS) | r21 |
-| skew in a slice, block-wide | 80 ps, 100 ps | 16.2 ps, 74.3 ps (flat, SS) | r21 |
-| slice clock pins | within 20 ps | 1.1 ps (flat, SS) | r21 |
-| cfg_clk insertion, skew, skew to dsp_clk at crossings | 595, 100, 100 ps | 384.9, 12.6, 45.5 ps (flat, SS) | r21 |
-| clock-gate enable timing (flat, propagated clocks, no exception on an enable) | no violation | setup +55.0 ps at SS, hold +439.0 ps at FF (func); shift setup over 9 ns, hold +439.0 ps | r21 |
-| idle power, all regional gates closed | at most 15% of full load | 2.42% (3.50 of 144.56 mW at TT, activity of the sustained workload on the final netlists without delays, SRAMs apart; an estimate) | r21 |
-| full-load power (sign-off, TT, workload) | none | 177.6 mW at the top with 34.28 mW for each slice (zero-delay activity; the SRAMs' from their typical-only Liberty; an estimate) | r21 |
-| top hold buffers | at most 3,000, at most 800 launched by the slices | 1,945; 629 launched by the slices | r21 |
-| hand-off views against flat timing | 5 ps above to 25 ps below, every port group | +2.4 to -3.3 ps in 40 of 40 groups (slice +0.4 to -0.2 ps) | h03 |
-| slice utilization | 62% | 67.9% after routing (62.3% at floorplan) | r21 |
-| channels between slices | at most 12 um | 10.02 um | r21 |
-| SLVT share | at most 32% per level | slice 5.60%, top 3.87% | r21 |
-| static IR drop | 3% per rail, 2.5% top and 0.5% slice | slice 0.29% and 0.26%, top 2.25% and 2.09%, sum 2.53% and 2.35% (VDD, VSS; each SRAM counted at 6.99 mW, an estimate) | r21 |
-| outline | 11,380 um2 slice, 67,800 um2 top | 11,371 um2 and 67,791 um2 | r21 |
-| slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r21 |
-| top size | 13,000 cells planned | 13,695 after synthesis, 19,292 placed (1,945 hold buffers) | r21 |
+| mutants caught | 85% of all, 70% of control | slice 30 of 30 (control 20 of 20) with its own bench, 29 of 30 (19 of 20) by the top's bench alone; top 29 of 30 (19 of 20), whose two survivors are unreachable at its ports (proofs); the same on the patched RTL of release 1.2 | s08, s09, f01, r22 |
+| line and branch coverage | 90% | slice 100% and 100%, top 99.4% and 99.3% (release 1.2's patched RTL: 501 of 504 lines, 284 of 286 branches) | s07, r22 |
+| slice sign-off | SIGNOFF PASS | PASS (setup +31.4 ps at SS, hold +5.1 ps at FF) | r22, v9 |
+| top sign-off | SIGNOFF PASS | PASS at walnut_rx_eco (setup +20.4 ps at SS, hold +3.3 ps at FF; worst slew 283 ps at SS against 320) | r22, v10 |
+| top setup margin | at least +10 ps at SS | +20.4 ps (release 1.1: +20.5 ps) | r22 |
+| flat timing, both levels | no violation | setup +20.4 ps at SS, hold +3.7 ps at FF (func) and +3.3 ps (shift), 48 of 48 | r22 |
+| dsp_clk insertion delay | at most 595 ps | 405.6 ps (flat, SS) | r22 |
+| skew in a slice, block-wide | 80 ps, 100 ps | 16.2 ps, 74.5 ps (flat, SS) | r22 |
+| slice clock pins | within 20 ps | 1.1 ps (flat, SS) | r22 |
+| cfg_clk insertion, skew, skew to dsp_clk at crossings | 595, 100, 100 ps | 385.1, 12.8, 45.3 ps (flat, SS) | r22 |
+| clock-gate enable timing (flat, propagated clocks, no exception on an enable) | no violation | setup +55.1 ps at SS, hold +438.9 ps at FF (func); shift setup over 9 ns, hold +438.9 ps | r22 |
+| idle power, all regional gates closed | at most 15% of full load | 2.42% (3.50 of 144.57 mW at TT, activity of the sustained workload on the final netlists without delays, SRAMs apart; an estimate) | r22 |
+| full-load power (sign-off, TT, workload) | none | 177.6 mW at the top (177.63 mW; release 1.1 177.56 mW) with 34.28 mW for each slice (zero-delay activity; the SRAMs' from their typical-only Liberty; an estimate) | r22 |
+| top hold buffers | at most 3,000, at most 800 launched by the slices | 1,945; 629 launched by the slices (the ECO added none) | r22 |
+| hand-off views against flat timing | 5 ps above to 25 ps below, every port group | +2.4 to -3.3 ps in 40 of 40 groups (slice +0.4 to -0.2 ps) | h05 |
+| slice utilization | 62% | 67.9% after routing (62.3% at floorplan) | r22 |
+| channels between slices | at most 12 um | 10.02 um | r22 |
+| SLVT share | at most 32% per level | slice 5.60%, top 3.85% | r22 |
+| static IR drop | 3% per rail, 2.5% top and 0.5% slice | slice 0.29% and 0.26%, top 2.25% and 2.09%, sum 2.53% and 2.35% (VDD, VSS; each SRAM counted at 6.99 mW, an estimate) | r22 |
+| outline | 11,380 um2 slice, 67,800 um2 top | 11,371 um2 and 67,791 um2 | r22 |
+| slice size | 29,000 cells planned | 47,518 after synthesis (TAPS = 2) | r22 |
+| top size | 13,000 cells planned | 13,777 after synthesis of the patched RTL (release 1.1: 13,695), 19,356 placed (1,945 hold buffers, 64 patch cells) | r22 |
 
 Run records and the table of runs are in `runs/`. The documents are in
 `doc/`: the Walnut-RX specification (function, arithmetic, clocking,
@@ -122,11 +134,9 @@ outcomes), the Design review of the plan, and the Integration notes.
 
 ## Open items and known weaknesses
 
-- Release 1.2 is signed off on a copy of r21's build (trial e03) only. Its
-  clean `make signoff` and the `--release` runs at both levels have not run.
-  Its hand-off views, `make model-ports` (40 of 40 groups within +2.4 and
-  -3.3 ps of flat), `make view-hold`, `make clock-regions` and the worst
-  paths ran on a copy of e03's top (run h04), not on a clean build.
+- `make model-ports`, `view-hold`, `clock-regions`, `worst-paths` and
+  `loop-freq-paths` are not part of `make signoff`; on release 1.2 they ran
+  by hand on r22's build (run h05).
 - The patch takes READ_ACCEPT as the resynthesized netlist does, clear of
   the ACCESS and READ_RESPONSE state bits, so that equivalence holds in
   every code of the one-hot state machine. A patch on the state bit alone
@@ -139,11 +149,14 @@ outcomes), the Design review of the plan, and the Integration notes.
   M3 track beside it, so its load fell by 0.77 fF (record "LOOP_FREQ by
   functional ECO").
 
-- The top's worst setup paths are the tap engine's row update, 20 stages
-  from `master_update[145]` (+6.1 to +7.5 ps at SS on four row registers in
-  r20, before the ECO's new margin; +20.5 ps in r21, +16.3 ps in r19). The loop's spine path, from the slices'
-  `perr_data` into the four-way sum, has +68.1 ps in r20 (r19: +17.8 ps)
-  with no spare stage for an arrival register.
+- The top's worst setup paths are in the tap engine: in r20, before the
+  timing ECO's new margin, its row update, 20 stages from
+  `master_update[145]` (+6.1 to +7.5 ps at SS on four row registers); in
+  r22, `g_component[7].arrived[3]_reg` into its `gradient[25]_reg`, 18
+  stages (+20.4 ps; r21 +20.5 ps, r19 +16.3 ps). The loop's spine path,
+  from the slices' `perr_data` into the four-way sum, has +68.4 ps in r22
+  (r20 +68.1 ps, r19 +17.8 ps) with no spare stage for an arrival
+  register.
 - The electrical ECO times the nets that it changes on their old
   extracted networks, which hid a hold miss of -4.3 ps in trial t12. A
   second pass now repairs on the extraction of the first pass's routed
@@ -155,7 +168,8 @@ outcomes), the Design review of the plan, and the Integration notes.
   which ends the session. The flow keeps the database from before that
   route and routes it again with that cell's wires removed
   (`flow/eco_route_again.tcl`), which routed t11 and t12 with no violation.
-  r19, r20 and r21 did not meet the stop, so no clean run has used the retry.
+  r19 to r22 did not meet the stop, nor did the functional ECO's routes
+  in e03 and r22, which use the same retry, so no clean run has used it.
 - The top's port budgets count from the register nearest the mean clock
   arrival at the registers that a session times. Through the slices'
   views those are the top's own, and flat they include the slices', so the
@@ -184,6 +198,11 @@ outcomes), the Design review of the plan, and the Integration notes.
   but not at a release.
 - The scan simulation has zero delay, so it checks connectivity, clocking and
   the mode controls, not shift timing.
+- Repeated code: the functional ECO's route and repair scripts
+  (`flow/func_eco_route.tcl`, `flow/func_eco_repair.tcl`) repeat the
+  wire-removal steps of the electrical ECO's `flow/eco_route.tcl`, which is
+  left as release 1.1 built it, and the picture scripts repeat the KLayout
+  reader settings.
 
 ## Tools
 
@@ -249,7 +268,7 @@ extracted wires, upsizes the drivers of any pin still over the limit and
 routes again only the nets that changed. It runs twice: the second pass
 repairs on the extraction of the first pass's routed database
 (`flow/extract.tcl`), and routes nothing where nothing changed. `make
-signoff` takes about three hours on 15 cores (r20: 3 h 08 min). After a change of the
+signoff` takes about three and a half hours on 15 cores (r22: 3 h 32 min). After a change of the
 top's outline or M9 straps, `openroad -exit flow/bumps.tcl` prints the bump
 points for `signoff/walnut_rx.toml`. The reference
 model and its stimulus are rebuilt with `python3 model/gen_cases.py`, which
