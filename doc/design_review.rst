@@ -260,3 +260,143 @@ E5 are the review's.
        takes its register pairs from the timing graph, every path between
        dsp_clk and cfg_clk.
      - own check ``clock_targets`` (crossing skew)
+
+Release 2.0: area and power recovery of the slice
+-------------------------------------------------
+
+The recovery plan (the specification's Slice arithmetic and registers, the
+stage tables of Data flow and pipeline and Carrier-phase loop, and the
+release 2.0 part of Sizes) was reviewed in the same way, by a reviewer with
+no part in it who read only the requirements and the specification. Cases
+A1 to A5 were found by reading the plan against the project before that
+review, and B1 to B9 are the review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The top's hold margins (5 ps, and 10 ps on paths from the slices)
+       come from the spread measured on release 1.1's layouts, and a smaller
+       slice moves every path that leaves it. A margin fitted to the old
+       layout can leave hold misses after extraction or waste buffers.
+     - serious
+     - The spread is measured again on the trial build's top, and the
+       margins are taken from it.
+     - trial build: hold-endpoint tables and hold-buffer count (at most
+       3,000, at most 800 launched by the slices)
+   * - A2
+     - A slice of 9,660 um2 in today's shape gives a die of about 198 by
+       297 um, where the bump grid has 12 rows instead of 13, so 24 VDD
+       bumps instead of 28 and about 8% more current per bump, against a
+       top drop of 2.25% of its 2.5% share.
+     - serious
+     - The bumps are generated again from the trial's power grid, and the
+       drop map is read before routing. The grid or the outline changes if
+       the share is at risk.
+     - own check ``ir_targets`` on the trial and the clean run, both rails
+   * - A3
+     - The functional ECO was developed on release 1.1's top. It places its
+       cells beside start cells that now sit elsewhere, and its net budget
+       counts release 1.1's 20,355 signal nets.
+     - serious
+     - Every object is found by query, the budget is 2% of the new base
+       top's signal nets, the ``[frozen]`` start is the new base top, and
+       the top's netlists stay those of release 1.2.
+     - sign-off of ``walnut_rx_eco`` on the trial build, with its three
+       faults and equivalence
+   * - A4
+     - A retimed register that leaves its path moves the output by a cycle.
+       Dropping a stage on the rotator's side, for example, makes the
+       rotator use an older phase.
+     - serious
+     - The rule of Slice arithmetic and registers: every path from a port
+       or loop register keeps its count of registers, and a register moves
+       only to a narrower point.
+     - testbench, every run; with the FFE's stage-6 copy left out, 6 of
+       the 15 runs fail on ``dec_data`` from the first word, and with the
+       gradient's stage-12 copy of the error left out, 5 of them fail once
+       the taps adapt
+   * - A5
+     - A proof by k-induction of a unit with accumulators or taps starts
+       from states in which the two versions hold different totals. With
+       the snapshot low no output differs for any k, so induction only
+       bounds the check.
+     - serious
+     - Held registers keep their names so that the equivalence check
+       matches them, or the proof runs on PDR, or it asserts the mapping
+       between the two versions' states.
+     - equivalence proofs of the slice and its units
+   * - B1
+     - The placed area of about 5,890 um2 at 62% utilization gives an
+       outline of about 9,970 um2 (88%), so the outline target is missed
+       unless utilization rises, and the plan gave no test for raising it.
+     - serious
+     - Utilization rises above 62% only where global routing at the higher
+       figure has no overflow and no hot spot along the sample bus, with
+       setup nearly met. Otherwise it stays at the highest figure that
+       passes and the miss is stated with its best figure.
+     - the slice's placement and global-route trials
+   * - B2
+     - A slice smaller in both directions leaves channels of about 16 um in
+       release 1.2's die, against the 12 um limit.
+     - serious
+     - The top is floorplanned again around the new slice by the same
+       rules, so the die, bumps, power grid and clock trunks are laid out
+       again.
+     - trial build of both levels, floorplan checks of the top
+   * - B3
+     - The units of the size table do not add up to the slice rows, and
+       release 1.2's slice row differs from run r05 by 33 cells.
+     - minor
+     - The specification says that units alone lose the sharing across
+       units and that the flow adds 33 buffers and tie cells, and the saving
+       rests on the slice rows.
+     - ``make unit-report``
+   * - B4
+     - Power from zero-delay activity counts no glitches, and the deeper
+       trees glitch more than release 1.2's registered products.
+     - minor
+     - Both releases are measured in the same way by sign-off, and the
+       specification states that the silicon saving may be smaller.
+     - sign-off ``power`` at TT on both releases
+   * - B5
+     - Stage 4 holds a 24-row tree and a 19-bit adder in one cycle, and the
+       plan gave no timing for it.
+     - serious
+     - The slice's placement and global route are judged on the worst
+       paths of each stage and on the SLVT share before the block is built.
+     - the slice's placement and global-route trials
+   * - B6
+     - The plan did not say whether release 2.0 is a new build from
+       ``rtl/`` and where ``LOOP_FREQ`` comes from.
+     - minor
+     - Release 2.0 changes the slice's RTL alone, the top's RTL and its
+       patch stay those of release 1.2, and the ECO is applied to the new
+       top. Release 1.2 is rebuilt by ``make signoff`` at its commit.
+     - trial build with the ECO
+   * - B7
+     - A miter from a free state fails at once where registers have no
+       counterpart, and the plan gave no start state, depth or matching.
+     - minor
+     - The specification gives the fill depth of each unit and the
+       registers matched by name in the slice's proof.
+     - equivalence proofs
+   * - B8
+     - The plan did not say whether the moved registers are reset.
+     - minor
+     - They have no reset, like the registers they replace. Every output
+       they reach is masked by ``v``, or written only for qualified words.
+     - four-state reset check, testbench
+   * - B9
+     - The tables give TAPS = 2 figures only, and at TAPS = 3 the stage-4
+       sum has 36 rows.
+     - minor
+     - The specification gives the TAPS = 3 sizes of the sums and states
+       that the block is built with two taps.
+     - Verilator lint of the slice at TAPS = 3, run by hand

@@ -64,11 +64,11 @@ stage level   contents
 1     top     in_reg: samples and valid; ovl_north_data driven from it
 2     top     align_reg (own samples) and ovl_reg (overlap from the south)
 3     slice   boundary register of ``smp_data`` and ``smp_valid``
-4     slice   FFE products
-5     slice   FFE partial sums
-6     slice   FFE final sum, rounding and saturation (``y``)
-7     slice   rotator products
-8     slice   rotator sums, rounding and saturation (``z``)
+4     slice   FFE sums, rounded (bits 18:7 of ``S + 64``)
+5     slice   FFE saturation (``y``)
+6     slice   copy of ``y``
+7     slice   rotator sums, rounded (bits 19:8)
+8     slice   rotator saturation (``z``)
 9     slice   slicer, decoder, error, per-symbol phase error
 10    slice   boundary register of ``dec_*``, ``perr_data`` and ``cap_data``
 11    top     ``dec_data`` and ``dec_valid`` output register
@@ -216,8 +216,8 @@ unqualified word.
 ====== ===== ============================================
 stage  level register
 ====== ===== ============================================
-7      slice rotator products of word ``m``
-8      slice rotator sums (``z``)
+7      slice rotator sums of word ``m``, rounded
+8      slice rotator saturation (``z``)
 9      slice per-symbol phase error
 10     slice ``perr_data`` boundary register (slice sum)
 11     top   four-way sum ``E``
@@ -278,8 +278,8 @@ unity is 2^20) and works in update periods:
   cannot wrap.
 * Every slice loads its active taps from the shadow registers at the edge
   ``Ts + 16`` (the commit), and the engine is idle again from the cycle after
-  it. The FFE product register of the word of cycle ``t`` is written at the
-  edge that ends cycle ``t + 3``, so that word uses the new taps if
+  it. The FFE's first register (stage 4) takes the word of cycle ``t`` at
+  the edge that ends cycle ``t + 3``, so that word uses the new taps if
   ``t + 3 >= Ts + 17``.
 
 So the FFE never mixes old and new taps within a word, the effective period is
@@ -350,6 +350,90 @@ project uses its own model of the macro (``tb/fakeram_256x64.v``), with the
 same ports, in which a write replaces the word and the output carries the read
 word only in the cycle after the read, and the last read word inverted in every
 other cycle.
+
+Slice arithmetic and registers
+------------------------------
+
+Every sum of products in the slice is built as a single adder tree. The
+radix-4 Booth rows of all its products, their negation bits, the constants
+that replace the rows' sign extension and the rounding constant are added in
+carry-save form, and one carry-propagate adder closes the sum. The register
+after it holds only the bits that the rounding shift keeps. No sum can
+overflow its width, so each one is exact and equals the sum of its products
+taken one by one.
+
+============= ========= ======== ==== ===== ==== =====
+sum           per slice products rows width kept stage
+============= ========= ======== ==== ===== ==== =====
+FFE, S + 64   8         8        24   19    18:7 4
+rotator       8         2        10   20    19:8 7
+rotate-back   8         2        6    16    15:8 10
+gradient      16        4        12   14    13:0 13
+============= ========= ======== ==== ===== ==== =====
+
+At TAPS = 3 the FFE sum has 12 products and 36 rows, the gradient has 24
+sums, and the tables below grow with the third tap in the same way. The
+block is built with two taps.
+
+The FFE and rotator saturate in the stage after their sums (5 and 8). The
+rotate-back saturates its 8 kept bits to 6 in stage 10 itself, because its
+tree is shallow. Each gradient sum adds both positions' products of one real
+tap component, so the slice has 40 carry-propagate adders in its datapath,
+against 152 in release 1.2, where every product had its own adder and partial
+sums were registered. The 16 accumulators and the phase-error sum are as
+before.
+
+A register of the pipeline may move along its path, but every path from a
+port or from a loop register keeps its count of registers, and a register
+only moves to a narrower point. Release 2.0 moves these:
+
+============ ===== ================================ ================================
+path         stage release 1.2 (bits per slice)     release 2.0 (bits per slice)
+============ ===== ================================ ================================
+FFE          4     products (544)                   sums, bits 18:7 (96)
+FFE          5     tap sums of each filter (288)    ``y`` (80)
+FFE          6     ``y`` (80)                       copy of ``y`` (80)
+rotator      7     products (304)                   sums, bits 19:8 (96)
+rotator      8     ``z`` (64)                       ``z`` (64)
+gradient     10    rotate-back products (240)       rotated error ``e'`` (48)
+gradient     11    ``e'`` (48)                      copy of ``e'`` (48)
+gradient     12    products of each position (416)  copy of ``e'`` (48), tap inputs (72)
+gradient     13    gradients (224)                  gradients (224)
+============ ===== ================================ ================================
+
+So the path from ``smp_data`` to ``dec_data`` still has eight slice
+registers (stages 3 to 10), the loop path from ``rot_cos`` and ``rot_sin``
+to ``perr_data`` four, the path from the slicer error to the accumulators
+four (stages 10 to 13), and the tap inputs of the gradient still pass ten
+(stages 3 to 12) before the stage-13 sum. The taps still meet the samples in
+the stage-4 sum, so a commit takes effect at the same word. The registers of
+each unit are then:
+
+=================== =========== ===========
+unit                release 1.2 release 2.0
+=================== =========== ===========
+FFE, two positions  912         256
+rotator, two        368         160
+gradient            928         440
+decision, two       92          92
+accumulators        960         960
+taps                320         320
+boundary and delays 968         968
+total               4,548       3,196
+=================== =========== ===========
+
+The moved registers have no reset, like the pipeline registers they
+replace. Every output that they reach is masked by ``v`` or, for
+``cap_data``, written only for qualified words.
+
+Each rewritten unit is proved equal to its release 1.2 version, both in one
+miter with the same inputs. A unit without held state starts from any state,
+and its outputs must agree from the edge at which its pipeline has filled
+(the third for the FFE, the second for the rotator and the fourth for the
+gradient). The slice as a whole is proved the same way, with the registers
+that hold state across words matched by name between the two versions: the
+shadow and active taps, accumulators, snapshots, the window and its delay
+lines, the qualifier and the boundary registers.
 
 Clocks
 ------
@@ -593,6 +677,61 @@ of run r05 the slice is 163.2 by 69.7 um and the die 212.6 by 318.9 um, with
 channels of 10 um. The records
 of the runs give the figures of each run.
 
+Release 2.0 rebuilds the slice's arithmetic (Slice arithmetic and
+registers) to recover area and power, with the function unchanged. Its
+targets are a slice outline of at most 9,660 um2 and a full-load power of at
+most 30.85 mW (TT, workload activity), 85% and 90% of release 1.2's 11,371
+um2 and 34.28 mW. Each unit was synthesized alone with the slice's flow
+settings (slow corner, before placement), release 1.2's RTL and the new
+one:
+
+==================== ====== ===== ======= ====== ===== =======
+..                   release 1.2          release 2.0
+-------------------- -------------------- --------------------
+unit                 cells  flops um2     cells  flops um2
+==================== ====== ===== ======= ====== ===== =======
+FFE, one position    9,067  456   1,143.0 7,586  128   955.5
+rotator, one         3,438  184   441.6   2,852  80    359.4
+gradient             14,508 928   1,908.5 12,853 440   1,660.0
+decision, one        542    46    61.7    542    46    61.7
+accumulators         5,792  960   758.2   5,792  960   758.2
+taps                 1,288  320   175.6   1,288  320   175.6
+slice                47,485 4,548 6,409.5 42,745 3,196 5,658.4
+==================== ====== ===== ======= ====== ===== =======
+
+Units synthesized alone do not add up to the slice, which is synthesized
+whole and shares logic across units. The slice row also lacks the 33
+buffers and tie cells that the flow adds for OpenROAD (47,518 cells in run
+r05), so the saving rests on the slice rows alone. The slice loses 12% of
+its cell area, a third of it in flops. With the scan flops' larger cells the
+area to place falls from 6,740 to about 5,890 um2, and at 62% utilization
+that gives an outline of about 153 by 65 um (about 9,970 um2, 88%). The
+outline target needs about 64% utilization as well. The utilization may be
+raised above 62% only where the slice's global routing at the higher figure
+has no overflow and its congestion map shows no hot spot along the sample
+bus at the west edge, with setup nearly met. Otherwise it stays at the
+highest figure that passes, and a missed outline target is stated with its
+best figure.
+
+The prefix adders stay Kogge-Stone, because the default tree saves under 1%
+of a unit's area at this delay target (2% on the accumulators), which ABC
+sets more than the adders do. Full adder cells (FAx1) for the adder trees
+were tried on the rotator and made it 5% larger, because ABC maps the trees
+better than fixed full adders with their inverted outputs. Stage 4 now holds
+the Booth selection, a 24-row tree and a 19-bit adder in one cycle, so the
+slice's placement and global route are judged on the worst paths of each
+stage and on the SLVT share before the block is built.
+
+The top is floorplanned again around the smaller slice by the same rules
+(Floorplan), so its die shrinks as well, and its bumps, power grid and clock
+trunks are laid out again by the same scripts.
+
+Power is the sign-off figure at TT with the workload's activity from
+zero-delay gate-level simulation, as for release 1.2. It counts no glitches,
+and the deeper adder trees of stages 4 and 7 glitch more than release 1.2's
+registered products, so the saving in silicon may be smaller than the
+figures show.
+
 RTL freeze
 ----------
 
@@ -609,6 +748,11 @@ the slice, a gap of 6 um, the SRAM (16.7 um) and an east margin of 16.5 um.
 After freeze an RTL change needs a reason from a report, a review or a
 failing test, and the record of the run that calls for it goes into
 ``runs/``.
+
+Release 2.0 changes the slice's RTL alone (Slice arithmetic and registers).
+The top's RTL and its ``LOOP_FREQ`` patch stay those of release 1.2, and the
+ECO is applied to the top built around the new slice. Release 1.2's layouts
+are rebuilt by ``make signoff`` at its commit.
 
 Release 1.2 as an ECO
 ---------------------
