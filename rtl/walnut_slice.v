@@ -128,7 +128,6 @@ module walnut_slice #(
     wire [35:0]          phase_error;
     wire [63:0]          z;
     wire [63:0]          raw;
-    wire [2*TAPS*24-1:0] gradient_symbols;
     wire [TAPS*8*14-1:0] gradient;
 
     generate
@@ -139,7 +138,6 @@ module walnut_slice #(
             // Symbol m-j on tap j
             for (tap = 0; tap < TAPS; tap = tap + 1) begin : tap_symbol
                 assign ffe_symbols[tap*24 +: 24] = window[(position - tap + TAPS - 1)*24 +: 24];
-                assign gradient_symbols[(position*TAPS + tap)*24 +: 24] = window_delay[7*WINDOW + (position - tap + TAPS - 1)*24 +: 24];
             end
 
             walnut_slice_ffe u_ffe (
@@ -180,7 +178,7 @@ module walnut_slice #(
         .error    (error),
         .cosine   (phase_delay[44:36]),
         .sine     (phase_delay[53:45]),
-        .symbols  (gradient_symbols),
+        .symbols  (window_delay[7*WINDOW +: WINDOW]),
         .gradient (gradient)
     );
 

@@ -1,8 +1,8 @@
-// Butterfly FFE of one output position, both polarizations. Stage 4 holds
-// the complex product of every tap, summed from Booth rows of the sample times
-// the tap, stage 5 the tap sum of each of the four filters, and stage 6 adds
-// the two filters of each polarization, rounds half up at bit 7 and saturates
-// to 10 bits.
+// Butterfly FFE of one output position, both polarizations. Each output
+// component sums the Booth rows of its eight products (two filters, every tap)
+// in one adder tree with the rounding constant, and stage 4 holds the bits
+// that survive the shift. Stage 5 saturates to 10 bits, and stage 6 is a copy
+// that lines y up with the rotator's phase.
 `include "walnut_config.vh"
 
 module walnut_slice_ffe #(
@@ -14,125 +14,66 @@ module walnut_slice_ffe #(
     output wire [39:0]        y
 );
 
-    wire [TAPS*8*17-1:0] products;
-    wire [8*18-1:0]      filter_sums;
+    localparam integer PRODUCTS = 4 * TAPS;
 
-    genvar tap;
-    genvar filter;
-    genvar part;
+    // One sum over every row, so that synthesis builds a single adder tree
+    function automatic [18:0] total(input [PRODUCTS*57-1:0] rows, input [PRODUCTS*19-1:0] carries, input [PRODUCTS*19-1:0] offsets);
+        integer index;
+        begin
+            total = 19'd64;
+            for (index = 0; index < 3*PRODUCTS; index = index + 1)
+                total = total + rows[index*19 +: 19];
+            for (index = 0; index < PRODUCTS; index = index + 1)
+                total = total + carries[index*19 +: 19] + offsets[index*19 +: 19];
+        end
+    endfunction
+
     genvar polarization;
+    genvar part;
+    genvar product;
 
-    // Stage 4: tap products
-    generate
-        for (tap = 0; tap < TAPS; tap = tap + 1) begin : tap_product
-            for (filter = 0; filter < 4; filter = filter + 1) begin : filter_product
-                wire [5:0]  sample_re = symbols[tap*24 + (filter % 2)*12 +: 6];
-                wire [5:0]  sample_im = symbols[tap*24 + (filter % 2)*12 + 6 +: 6];
-                wire [9:0]  weight_re = taps[tap*80 + filter*20 +: 10];
-                wire [9:0]  weight_im = taps[tap*80 + filter*20 + 10 +: 10];
-                wire [50:0] re_re_rows;
-                wire [50:0] im_im_rows;
-                wire [50:0] im_re_rows;
-                wire [50:0] re_im_rows;
-                wire [16:0] re_re_carry;
-                wire [16:0] im_im_carry;
-                wire [16:0] im_re_carry;
-                wire [16:0] re_im_carry;
-                wire [16:0] re_re_offset;
-                wire [16:0] im_im_offset;
-                wire [16:0] im_re_offset;
-                wire [16:0] re_im_offset;
-                reg  [16:0] product_re;
-                reg  [16:0] product_im;
-
-                // Real part, h.re * x.re - h.im * x.im
-                walnut_slice_booth #(.WIDTH(10), .DIGITS(3), .OUT(17)) u_re_re (
-                    .multiplier   (sample_re),
-                    .multiplicand (weight_re),
-                    .subtract     (1'b0),
-                    .rows         (re_re_rows),
-                    .carry        (re_re_carry),
-                    .offset       (re_re_offset)
-                );
-
-                walnut_slice_booth #(.WIDTH(10), .DIGITS(3), .OUT(17)) u_im_im (
-                    .multiplier   (sample_im),
-                    .multiplicand (weight_im),
-                    .subtract     (1'b1),
-                    .rows         (im_im_rows),
-                    .carry        (im_im_carry),
-                    .offset       (im_im_offset)
-                );
-
-                // Imaginary part, h.re * x.im + h.im * x.re
-                walnut_slice_booth #(.WIDTH(10), .DIGITS(3), .OUT(17)) u_re_im (
-                    .multiplier   (sample_im),
-                    .multiplicand (weight_re),
-                    .subtract     (1'b0),
-                    .rows         (re_im_rows),
-                    .carry        (re_im_carry),
-                    .offset       (re_im_offset)
-                );
-
-                walnut_slice_booth #(.WIDTH(10), .DIGITS(3), .OUT(17)) u_im_re (
-                    .multiplier   (sample_re),
-                    .multiplicand (weight_im),
-                    .subtract     (1'b0),
-                    .rows         (im_re_rows),
-                    .carry        (im_re_carry),
-                    .offset       (im_re_offset)
-                );
-
-                always @(posedge clk) begin
-                    product_re <= re_re_rows[16:0] + re_re_rows[33:17] + re_re_rows[50:34] + im_im_rows[16:0] + im_im_rows[33:17] + im_im_rows[50:34] + re_re_carry + im_im_carry + (re_re_offset + im_im_offset);
-                    product_im <= re_im_rows[16:0] + re_im_rows[33:17] + re_im_rows[50:34] + im_re_rows[16:0] + im_re_rows[33:17] + im_re_rows[50:34] + re_im_carry + im_re_carry + (re_im_offset + im_re_offset);
-                end
-
-                assign products[(tap*8 + filter*2)*17 +: 17] = product_re;
-                assign products[(tap*8 + filter*2 + 1)*17 +: 17] = product_im;
-            end
-        end
-    endgenerate
-
-    // Stage 5: tap sums per filter
-    generate
-        for (filter = 0; filter < 4; filter = filter + 1) begin : filter_sum
-            for (part = 0; part < 2; part = part + 1) begin : part_sum
-                wire [TAPS*18-1:0] running;
-                reg  [17:0]        total;
-
-                for (tap = 0; tap < TAPS; tap = tap + 1) begin : chain
-                    wire [16:0] term = products[(tap*8 + filter*2 + part)*17 +: 17];
-
-                    if (tap == 0) begin : first
-                        assign running[17:0] = {term[16], term};
-                    end else begin : next
-                        assign running[tap*18 +: 18] = running[(tap-1)*18 +: 18] + {term[16], term};
-                    end
-                end
-
-                always @(posedge clk) begin
-                    total <= running[TAPS*18-1 -: 18];
-                end
-
-                assign filter_sums[(filter*2 + part)*18 +: 18] = total;
-            end
-        end
-    endgenerate
-
-    // Stage 6: filter pair sum, round and saturate
     generate
         for (polarization = 0; polarization < 2; polarization = polarization + 1) begin : output_sum
             for (part = 0; part < 2; part = part + 1) begin : output_part
-                wire [17:0] from_x = filter_sums[(polarization*4 + part)*18 +: 18];
-                wire [17:0] from_y = filter_sums[(polarization*4 + 2 + part)*18 +: 18];
+                wire [PRODUCTS*57-1:0] rows;
+                wire [PRODUCTS*19-1:0] carries;
+                wire [PRODUCTS*19-1:0] offsets;
+                reg  [11:0]            scaled;
+                reg  [9:0]             value;
+                reg  [9:0]             aligned;
+
+                // Products of filters 2p (X) and 2p+1 (Y) on every tap
+                for (product = 0; product < PRODUCTS; product = product + 1) begin : multiply
+                    localparam integer TAP = product / 4;
+                    localparam integer FILTER = 2 * polarization + (product / 2) % 2;
+                    localparam integer CROSS = product % 2;
+
+                    wire [5:0] sample_re = symbols[TAP*24 + (FILTER % 2)*12 +: 6];
+                    wire [5:0] sample_im = symbols[TAP*24 + (FILTER % 2)*12 + 6 +: 6];
+                    wire [9:0] weight_re = taps[TAP*80 + FILTER*20 +: 10];
+                    wire [9:0] weight_im = taps[TAP*80 + FILTER*20 + 10 +: 10];
+
+                    // Real part h.re*x.re - h.im*x.im, imaginary h.re*x.im + h.im*x.re
+                    walnut_slice_booth #(.WIDTH(10), .DIGITS(3), .OUT(19)) u_booth (
+                        .multiplier   (part == 0 ? (CROSS == 0 ? sample_re : sample_im) : (CROSS == 0 ? sample_im : sample_re)),
+                        .multiplicand (CROSS == 0 ? weight_re : weight_im),
+                        .subtract     (part == 0 && CROSS == 1),
+                        .rows         (rows[product*57 +: 57]),
+                        .carry        (carries[product*19 +: 19]),
+                        .offset       (offsets[product*19 +: 19])
+                    );
+                end
+
                 // verilator lint_off UNUSEDSIGNAL
-                wire [18:0] rounded = {from_x[17], from_x} + {from_y[17], from_y} + 19'd64;
+                wire [18:0] sum = total(rows, carries, offsets);
                 // verilator lint_on UNUSEDSIGNAL
-                wire [11:0] scaled = rounded[18:7];
-                wire        high = ~scaled[11] & (|scaled[10:9]);
-                wire        low = scaled[11] & ~(&scaled[10:9]);
-                reg  [9:0]  value;
+
+                wire high = ~scaled[11] & (|scaled[10:9]);
+                wire low = scaled[11] & ~(&scaled[10:9]);
+
+                always @(posedge clk) begin
+                    scaled <= sum[18:7];
+                end
 
                 always @(posedge clk) begin
                     if (high)
@@ -143,7 +84,11 @@ module walnut_slice_ffe #(
                         value <= scaled[9:0];
                 end
 
-                assign y[(polarization*2 + part)*10 +: 10] = value;
+                always @(posedge clk) begin
+                    aligned <= value;
+                end
+
+                assign y[(polarization*2 + part)*10 +: 10] = aligned;
             end
         end
     endgenerate
