@@ -1,8 +1,9 @@
 // Butterfly FFE of one output position, both polarizations. Each output
-// component sums the Booth rows of its eight products (two filters, every tap)
-// in one adder tree with the rounding constant, and stage 4 holds the bits
-// that survive the shift. Stage 5 saturates to 10 bits, and stage 6 is a copy
-// that lines y up with the rotator's phase.
+// component reduces the Booth rows of its eight products (two filters, every
+// tap) and the rounding constant in one carry-save tree, and stage 4 holds the
+// tree's bits 18:7 with the carry out of bits 6:0. Stage 5 adds them and
+// saturates to 10 bits, and stage 6 is a copy that lines y up with the
+// rotator's phase.
 `include "walnut_config.vh"
 
 module walnut_slice_ffe #(
@@ -15,16 +16,15 @@ module walnut_slice_ffe #(
 );
 
     localparam integer PRODUCTS = 4 * TAPS;
+    localparam integer WORDS = 4 * PRODUCTS + 1;
 
-    // One sum over every row, so that synthesis builds a single adder tree
-    function automatic [18:0] total(input [PRODUCTS*57-1:0] rows, input [PRODUCTS*19-1:0] carries, input [PRODUCTS*19-1:0] offsets);
+    // Sign constants of every product and the rounding constant, folded at elaboration
+    function automatic [18:0] constant(input [PRODUCTS*19-1:0] offsets);
         integer index;
         begin
-            total = 19'd64;
-            for (index = 0; index < 3*PRODUCTS; index = index + 1)
-                total = total + rows[index*19 +: 19];
+            constant = 19'd64;
             for (index = 0; index < PRODUCTS; index = index + 1)
-                total = total + carries[index*19 +: 19] + offsets[index*19 +: 19];
+                constant = constant + offsets[index*19 +: 19];
         end
     endfunction
 
@@ -38,7 +38,11 @@ module walnut_slice_ffe #(
                 wire [PRODUCTS*57-1:0] rows;
                 wire [PRODUCTS*19-1:0] carries;
                 wire [PRODUCTS*19-1:0] offsets;
-                reg  [11:0]            scaled;
+                wire [18:0]            tree_sum;
+                wire [18:0]            tree_carry;
+                reg  [11:0]            sum_high;
+                reg  [11:0]            carry_high;
+                reg                    low_carry;
                 reg  [9:0]             value;
                 reg  [9:0]             aligned;
 
@@ -64,21 +68,32 @@ module walnut_slice_ffe #(
                     );
                 end
 
+                // Stage 4: S + 64 in carry-save form, exact modulo 2^19
+                walnut_slice_compressor #(.WIDTH(19), .COUNT(WORDS)) u_tree (
+                    .words ({constant(offsets), carries, rows}),
+                    .sum   (tree_sum),
+                    .carry (tree_carry)
+                );
+
                 // verilator lint_off UNUSEDSIGNAL
-                wire [18:0] sum = total(rows, carries, offsets);
+                wire [7:0] low = {1'b0, tree_sum[6:0]} + {1'b0, tree_carry[6:0]};
                 // verilator lint_on UNUSEDSIGNAL
 
-                wire high = ~scaled[11] & (|scaled[10:9]);
-                wire low = scaled[11] & ~(&scaled[10:9]);
-
                 always @(posedge clk) begin
-                    scaled <= sum[18:7];
+                    sum_high <= tree_sum[18:7];
+                    carry_high <= tree_carry[18:7];
+                    low_carry <= low[7];
                 end
 
+                // Stage 5: bits 18:7 of S + 64, saturated
+                wire [11:0] scaled = sum_high + carry_high + {11'd0, low_carry};
+                wire        over = ~scaled[11] & (|scaled[10:9]);
+                wire        under = scaled[11] & ~(&scaled[10:9]);
+
                 always @(posedge clk) begin
-                    if (high)
+                    if (over)
                         value <= 10'h1ff;
-                    else if (low)
+                    else if (under)
                         value <= 10'h200;
                     else
                         value <= scaled[9:0];

@@ -1,8 +1,9 @@
 // LMS gradient of the slice. The slicer error of each position is rotated back
-// to the FFE frame with the cosine and sine that rotated its word, rounded and
-// saturated to 6 bits in stage 10, and carried through stages 11 and 12 to
-// meet its tap inputs. Stage 13 holds, for every real tap component, the sum
-// over both positions of the error times the conjugate tap input.
+// to the FFE frame with the cosine and sine that rotated its word, in
+// carry-save form in stage 10, rounded and saturated to 6 bits in stage 11, and
+// carried through stage 12 to meet its tap inputs. Stage 13 holds, for every
+// real tap component, the sum over both positions of the error times the
+// conjugate tap input.
 `include "walnut_config.vh"
 
 module walnut_slice_gradient #(
@@ -17,22 +18,10 @@ module walnut_slice_gradient #(
 );
 
     wire [47:0]        rotated;
-    reg [47:0]         rotated_delay;
     reg [47:0]         rotated_late;
     reg [24*TAPS+23:0] symbols_late;
 
     // One sum over every row, so that synthesis builds a single adder tree
-    function automatic [15:0] rotation(input [95:0] rows, input [31:0] carries, input [31:0] offsets);
-        integer index;
-        begin
-            rotation = 16'd128;
-            for (index = 0; index < 6; index = index + 1)
-                rotation = rotation + rows[index*16 +: 16];
-            for (index = 0; index < 2; index = index + 1)
-                rotation = rotation + carries[index*16 +: 16] + offsets[index*16 +: 16];
-        end
-    endfunction
-
     function automatic [13:0] correlation(input [167:0] rows, input [55:0] carries, input [55:0] offsets);
         integer index;
         begin
@@ -50,7 +39,7 @@ module walnut_slice_gradient #(
     genvar tap;
     genvar filter;
 
-    // Stage 10: rotate back, e.re*C - e.im*S and e.im*C + e.re*S
+    // Stages 10 and 11: rotate back, e.re*C - e.im*S and e.im*C + e.re*S
     generate
         for (component = 0; component < 4; component = component + 1) begin : rotate_back
             wire [5:0] error_re = error[component*12 +: 6];
@@ -60,6 +49,12 @@ module walnut_slice_gradient #(
                 wire [95:0] rows;
                 wire [31:0] carries;
                 wire [31:0] offsets;
+                wire [15:0] tree_sum;
+                wire [15:0] tree_carry;
+                reg  [7:0]  sum_high;
+                reg  [7:0]  carry_high;
+                reg         low_carry;
+                reg  [5:0]  value;
 
                 for (product = 0; product < 2; product = product + 1) begin : multiply
                     walnut_slice_booth #(.WIDTH(9), .DIGITS(3), .OUT(16)) u_booth (
@@ -72,18 +67,30 @@ module walnut_slice_gradient #(
                     );
                 end
 
+                walnut_slice_compressor #(.WIDTH(16), .COUNT(9)) u_tree (
+                    .words ({offsets[15:0] + offsets[31:16] + 16'd128, carries, rows}),
+                    .sum   (tree_sum),
+                    .carry (tree_carry)
+                );
+
                 // verilator lint_off UNUSEDSIGNAL
-                wire [15:0] sum = rotation(rows, carries, offsets);
+                wire [8:0] low = {1'b0, tree_sum[7:0]} + {1'b0, tree_carry[7:0]};
                 // verilator lint_on UNUSEDSIGNAL
-                wire [7:0]  scaled = sum[15:8];
-                wire        high = ~scaled[7] & (|scaled[6:5]);
-                wire        low = scaled[7] & ~(&scaled[6:5]);
-                reg  [5:0]  value;
 
                 always @(posedge clk) begin
-                    if (high)
+                    sum_high <= tree_sum[15:8];
+                    carry_high <= tree_carry[15:8];
+                    low_carry <= low[8];
+                end
+
+                wire [7:0] scaled = sum_high + carry_high + {7'd0, low_carry};
+                wire       over = ~scaled[7] & (|scaled[6:5]);
+                wire       under = scaled[7] & ~(&scaled[6:5]);
+
+                always @(posedge clk) begin
+                    if (over)
                         value <= 6'h1f;
-                    else if (low)
+                    else if (under)
                         value <= 6'h20;
                     else
                         value <= scaled[5:0];
@@ -94,10 +101,9 @@ module walnut_slice_gradient #(
         end
     endgenerate
 
-    // Stages 11 and 12
+    // Stage 12
     always @(posedge clk) begin
-        rotated_delay <= rotated;
-        rotated_late <= rotated_delay;
+        rotated_late <= rotated;
         symbols_late <= symbols;
     end
 

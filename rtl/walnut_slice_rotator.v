@@ -1,7 +1,8 @@
 // Carrier-phase rotator of one output position, both polarizations. Each
-// output component sums the Booth rows of its two products with the rounding
-// constant in one adder tree, and stage 7 holds the bits that survive the
-// shift. Stage 8 saturates them to 8 bits.
+// output component reduces the Booth rows of its two products and the
+// rounding constant in one carry-save tree, and stage 7 holds the tree's bits
+// 19:8 with the carry out of bits 7:0. Stage 8 adds them and saturates to
+// 8 bits.
 
 module walnut_slice_rotator (
     input  wire        clk,
@@ -10,18 +11,6 @@ module walnut_slice_rotator (
     input  wire [8:0]  sine,
     output wire [31:0] z
 );
-
-    // One sum over every row, so that synthesis builds a single adder tree
-    function automatic [19:0] total(input [199:0] rows, input [39:0] carries, input [39:0] offsets);
-        integer index;
-        begin
-            total = 20'd128;
-            for (index = 0; index < 10; index = index + 1)
-                total = total + rows[index*20 +: 20];
-            for (index = 0; index < 2; index = index + 1)
-                total = total + carries[index*20 +: 20] + offsets[index*20 +: 20];
-        end
-    endfunction
 
     genvar polarization;
     genvar part;
@@ -36,7 +25,11 @@ module walnut_slice_rotator (
                 wire [199:0] rows;
                 wire [39:0]  carries;
                 wire [39:0]  offsets;
-                reg  [11:0]  scaled;
+                wire [19:0]  tree_sum;
+                wire [19:0]  tree_carry;
+                reg  [11:0]  sum_high;
+                reg  [11:0]  carry_high;
+                reg          low_carry;
                 reg  [7:0]   value;
 
                 // Real part y.re*C + y.im*S, imaginary y.im*C - y.re*S
@@ -51,21 +44,32 @@ module walnut_slice_rotator (
                     );
                 end
 
+                // Stage 7: the sum plus 128 in carry-save form
+                walnut_slice_compressor #(.WIDTH(20), .COUNT(13)) u_tree (
+                    .words ({offsets[19:0] + offsets[39:20] + 20'd128, carries, rows}),
+                    .sum   (tree_sum),
+                    .carry (tree_carry)
+                );
+
                 // verilator lint_off UNUSEDSIGNAL
-                wire [19:0] sum = total(rows, carries, offsets);
+                wire [8:0] low = {1'b0, tree_sum[7:0]} + {1'b0, tree_carry[7:0]};
                 // verilator lint_on UNUSEDSIGNAL
 
-                wire high = ~scaled[11] & (|scaled[10:7]);
-                wire low = scaled[11] & ~(&scaled[10:7]);
-
                 always @(posedge clk) begin
-                    scaled <= sum[19:8];
+                    sum_high <= tree_sum[19:8];
+                    carry_high <= tree_carry[19:8];
+                    low_carry <= low[8];
                 end
 
+                // Stage 8: bits 19:8, saturated
+                wire [11:0] scaled = sum_high + carry_high + {11'd0, low_carry};
+                wire        over = ~scaled[11] & (|scaled[10:7]);
+                wire        under = scaled[11] & ~(&scaled[10:7]);
+
                 always @(posedge clk) begin
-                    if (high)
+                    if (over)
                         value <= 8'h7f;
-                    else if (low)
+                    else if (under)
                         value <= 8'h80;
                     else
                         value <= scaled[7:0];
