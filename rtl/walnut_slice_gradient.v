@@ -1,9 +1,9 @@
 // LMS gradient of the slice. The slicer error of each position is rotated back
 // to the FFE frame with the cosine and sine that rotated its word, in
-// carry-save form in stage 10, rounded and saturated to 6 bits in stage 11, and
-// carried through stage 12 to meet its tap inputs. Stage 13 holds, for every
-// real tap component, the sum over both positions of the error times the
-// conjugate tap input.
+// carry-save form in stage 10, and rounded and saturated to 6 bits in stage 11.
+// For every real tap component, stage 12 holds position 0's error times the
+// conjugate tap input, and stage 13 adds position 1's, whose error and tap
+// inputs stage 12 carries.
 `include "walnut_config.vh"
 
 module walnut_slice_gradient #(
@@ -18,17 +18,17 @@ module walnut_slice_gradient #(
 );
 
     wire [47:0]        rotated;
-    reg [47:0]         rotated_late;
-    reg [24*TAPS+23:0] symbols_late;
+    reg  [23:0]        error_late;
+    reg  [24*TAPS-1:0] symbols_late;
 
-    // One sum over every row, so that synthesis builds a single adder tree
-    function automatic [13:0] correlation(input [167:0] rows, input [55:0] carries, input [55:0] offsets);
+    // Rows of two products and a base in one sum, so that synthesis builds a single adder tree
+    function automatic [13:0] correlation(input [83:0] rows, input [27:0] carries, input [27:0] offsets, input [13:0] base);
         integer index;
         begin
-            correlation = 14'd0;
-            for (index = 0; index < 12; index = index + 1)
+            correlation = base;
+            for (index = 0; index < 6; index = index + 1)
                 correlation = correlation + rows[index*14 +: 14];
-            for (index = 0; index < 4; index = index + 1)
+            for (index = 0; index < 2; index = index + 1)
                 correlation = correlation + carries[index*14 +: 14] + offsets[index*14 +: 14];
         end
     endfunction
@@ -101,44 +101,67 @@ module walnut_slice_gradient #(
         end
     endgenerate
 
-    // Stage 12
+    // Stage 12: position 1's error and tap inputs
     always @(posedge clk) begin
-        rotated_late <= rotated;
-        symbols_late <= symbols;
+        error_late <= rotated[47:24];
+        symbols_late <= symbols[24*TAPS+23:24];
     end
 
-    // Stage 13: e.re*x.re + e.im*x.im and e.im*x.re - e.re*x.im over both positions
+    // e.re*x.re + e.im*x.im and e.im*x.re - e.re*x.im, position 0 in stage 12 and position 1 in stage 13
     generate
         for (tap = 0; tap < TAPS; tap = tap + 1) begin : tap_gradient
             for (filter = 0; filter < 4; filter = filter + 1) begin : filter_gradient
                 for (part = 0; part < 2; part = part + 1) begin : gradient_part
-                    wire [167:0] rows;
-                    wire [55:0]  carries;
-                    wire [55:0]  offsets;
-                    reg  [13:0]  value;
+                    localparam integer SYMBOL = (TAPS - 1 - tap)*24 + (filter % 2)*12;
 
-                    for (product = 0; product < 4; product = product + 1) begin : multiply
-                        localparam integer POSITION = product / 2;
-                        localparam integer CROSS = product % 2;
-                        localparam integer SYMBOL = (POSITION - tap + TAPS - 1)*24 + (filter % 2)*12;
+                    wire [83:0] rows_early;
+                    wire [27:0] carries_early;
+                    wire [27:0] offsets_early;
+                    wire [83:0] rows_late;
+                    wire [27:0] carries_late;
+                    wire [27:0] offsets_late;
+                    reg  [12:0] partial;
+                    reg  [13:0] value;
 
-                        wire [5:0]  error_re = rotated_late[POSITION*24 + (filter / 2)*12 +: 6];
-                        wire [5:0]  error_im = rotated_late[POSITION*24 + (filter / 2)*12 + 6 +: 6];
-                        wire [5:0]  sample_re = symbols_late[SYMBOL +: 6];
-                        wire [5:0]  sample_im = symbols_late[SYMBOL + 6 +: 6];
+                    for (product = 0; product < 2; product = product + 1) begin : multiply
+                        wire [5:0] error_re = rotated[(filter / 2)*12 +: 6];
+                        wire [5:0] error_im = rotated[(filter / 2)*12 + 6 +: 6];
+                        wire [5:0] sample_re = symbols[SYMBOL +: 6];
+                        wire [5:0] sample_im = symbols[SYMBOL + 6 +: 6];
+                        wire [5:0] late_error_re = error_late[(filter / 2)*12 +: 6];
+                        wire [5:0] late_error_im = error_late[(filter / 2)*12 + 6 +: 6];
+                        wire [5:0] late_sample_re = symbols_late[SYMBOL +: 6];
+                        wire [5:0] late_sample_im = symbols_late[SYMBOL + 6 +: 6];
 
-                        walnut_slice_booth #(.WIDTH(6), .DIGITS(3), .OUT(14)) u_booth (
-                            .multiplier   (part == CROSS ? error_re : error_im),
-                            .multiplicand (CROSS == 1 ? sample_im : sample_re),
-                            .subtract     (part == 1 && CROSS == 1),
-                            .rows         (rows[product*42 +: 42]),
-                            .carry        (carries[product*14 +: 14]),
-                            .offset       (offsets[product*14 +: 14])
+                        walnut_slice_booth #(.WIDTH(6), .DIGITS(3), .OUT(14)) u_early (
+                            .multiplier   (part == product ? error_re : error_im),
+                            .multiplicand (product == 1 ? sample_im : sample_re),
+                            .subtract     (part == 1 && product == 1),
+                            .rows         (rows_early[product*42 +: 42]),
+                            .carry        (carries_early[product*14 +: 14]),
+                            .offset       (offsets_early[product*14 +: 14])
+                        );
+
+                        walnut_slice_booth #(.WIDTH(6), .DIGITS(3), .OUT(14)) u_late (
+                            .multiplier   (part == product ? late_error_re : late_error_im),
+                            .multiplicand (product == 1 ? late_sample_im : late_sample_re),
+                            .subtract     (part == 1 && product == 1),
+                            .rows         (rows_late[product*42 +: 42]),
+                            .carry        (carries_late[product*14 +: 14]),
+                            .offset       (offsets_late[product*14 +: 14])
                         );
                     end
 
+                    // verilator lint_off UNUSEDSIGNAL
+                    wire [13:0] early = correlation(rows_early, carries_early, offsets_early, 14'd0);
+                    // verilator lint_on UNUSEDSIGNAL
+
                     always @(posedge clk) begin
-                        value <= correlation(rows, carries, offsets);
+                        partial <= early[12:0];
+                    end
+
+                    always @(posedge clk) begin
+                        value <= correlation(rows_late, carries_late, offsets_late, {partial[12], partial});
                     end
 
                     assign gradient[(tap*8 + filter*2 + part)*14 +: 14] = value;
