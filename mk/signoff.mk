@@ -1,6 +1,6 @@
-# Sign-off of release 1.2 from a clean checkout: both levels to GDS, the
-# ECO on the top, the sign-off command at the slice and at the ECO'd top,
-# and the project's own checks of the ECO'd top
+# Sign-off from a clean checkout: both levels to GDS, the ECO on the top,
+# the sign-off command at the slice and at the ECO'd top, the project's own
+# checks of the ECO'd top, and its hand-off views with their reports
 
 .PHONY: signoff signoff-slice signoff-top signoff-eco own-checks own-checks-eco
 
@@ -15,6 +15,8 @@ signoff:
 	$(MAKE) eco-top || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) handoff model-ports view-hold clock-regions worst-paths TOP_DESIGN=walnut_rx_eco || status=1; \
+	$(MAKE) loop-freq-paths || status=1; \
 	exit $$status
 
 signoff-slice: $(SLICE)/final.gds
