@@ -355,71 +355,83 @@ Slice arithmetic and registers
 ------------------------------
 
 Every sum of products in the slice is built as a single adder tree. The
-radix-4 Booth rows of all its products, their negation bits, the constants
-that replace the rows' sign extension and the rounding constant are added in
-carry-save form, and one carry-propagate adder closes the sum. The register
-after it holds only the bits that the rounding shift keeps. No sum can
-overflow its width, so each one is exact and equals the sum of its products
-taken one by one.
+radix-4 Booth rows of all its products, their negation bits, and one constant
+that joins the rows' sign-extension constants with the rounding constant are
+reduced three to two by full adders until a sum word and a carry word remain.
+One carry-propagate adder then closes the sum. No sum can overflow its width,
+so each one is exact and equals the sum of its products taken one by one.
 
-============= ========= ======== ==== ===== ==== =====
-sum           per slice products rows width kept stage
-============= ========= ======== ==== ===== ==== =====
-FFE, S + 64   8         8        24   19    18:7 4
-rotator       8         2        10   20    19:8 7
-rotate-back   8         2        6    16    15:8 10
-gradient      16        4        12   14    13:0 13
-============= ========= ======== ==== ===== ==== =====
+Where a sum is rounded, the register after the tree holds the carry-save
+words only from the lowest kept bit up, with the carry out of the dropped
+bits, and the carry-propagate adder and the saturation follow in the next
+stage. So the FFE's stage 4 holds, for each output component, bits 18:7 of
+both words and the carry into bit 7 (25 bits), and stage 5 adds them. The
+gradient's sums are not rounded. Position 0's two products of each real tap
+component are summed in stage 12, and stage 13 adds position 1's two products
+to that sum, each closed in the stage of its tree.
+
+============= ========= ======== ==== ===== ==== ========== ===========
+sum           per slice products rows width kept tree stage adder stage
+============= ========= ======== ==== ===== ==== ========== ===========
+FFE, S + 64   8         8        24   19    18:7 4          5
+rotator       8         2        10   20    19:8 7          8
+rotate-back   8         2        6    16    15:8 10         11
+gradient, p0  16        2        6    14    12:0 12         12
+gradient      16        2, sum   6    14    13:0 13         13
+============= ========= ======== ==== ===== ==== ========== ===========
 
 At TAPS = 3 the FFE sum has 12 products and 36 rows, the gradient has 24
 sums, and the tables below grow with the third tap in the same way. The
 block is built with two taps.
 
-The FFE and rotator saturate in the stage after their sums (5 and 8). The
-rotate-back saturates its 8 kept bits to 6 in stage 10 itself, because its
-tree is shallow. Each gradient sum adds both positions' products of one real
-tap component, so the slice has 40 carry-propagate adders in its datapath,
-against 152 in release 1.2, where every product had its own adder and partial
-sums were registered. The 16 accumulators and the phase-error sum are as
-before.
+The slice thus has 56 carry-propagate adders in its datapath, against 152
+in release 1.2, where every product had its own adder and partial sums were
+registered. The 16 accumulators and the phase-error sum are as before.
+Release 1.2's registered products kept each stage to one product and one
+adder. A tree of 24 rows and its 19-bit adder in one cycle (the first
+trial, a01) missed setup by 151 ps after placement, hence the carry-save
+cuts, and a stage-13 tree of both positions' 12 rows (trial a02) was 150 ps
+short before repair, hence the split of the gradient over stages 12 and 13.
 
 A register of the pipeline may move along its path, but every path from a
 port or from a loop register keeps its count of registers, and a register
 only moves to a narrower point. Release 2.0 moves these:
 
-============ ===== ================================ ================================
+============ ===== ================================ ====================================
 path         stage release 1.2 (bits per slice)     release 2.0 (bits per slice)
-============ ===== ================================ ================================
-FFE          4     products (544)                   sums, bits 18:7 (96)
+============ ===== ================================ ====================================
+FFE          4     products (544)                   carry-save sums, bits 18:7 (200)
 FFE          5     tap sums of each filter (288)    ``y`` (80)
 FFE          6     ``y`` (80)                       copy of ``y`` (80)
-rotator      7     products (304)                   sums, bits 19:8 (96)
+rotator      7     products (304)                   carry-save sums, bits 19:8 (200)
 rotator      8     ``z`` (64)                       ``z`` (64)
-gradient     10    rotate-back products (240)       rotated error ``e'`` (48)
-gradient     11    ``e'`` (48)                      copy of ``e'`` (48)
-gradient     12    products of each position (416)  copy of ``e'`` (48), tap inputs (72)
+gradient     10    rotate-back products (240)       carry-save ``e'``, bits 15:8 (136)
+gradient     11    ``e'`` (48)                      ``e'`` (48)
+gradient     12    products of each position (416)  products of position 0 (208), position
+                                                    1's ``e'`` and tap inputs (72)
 gradient     13    gradients (224)                  gradients (224)
-============ ===== ================================ ================================
+============ ===== ================================ ====================================
 
 So the path from ``smp_data`` to ``dec_data`` still has eight slice
 registers (stages 3 to 10), the loop path from ``rot_cos`` and ``rot_sin``
 to ``perr_data`` four, the path from the slicer error to the accumulators
-four (stages 10 to 13), and the tap inputs of the gradient still pass ten
-(stages 3 to 12) before the stage-13 sum. The taps still meet the samples in
-the stage-4 sum, so a commit takes effect at the same word. The registers of
-each unit are then:
+four (stages 10 to 13), and the path from the tap inputs to the gradients
+eleven (stages 3 to 13). The taps still meet the samples in
+the stage-4 tree, so a commit takes effect at the same word. Synthesis
+removes a few carry-word bits that are constant, so the registers of each
+unit after synthesis are:
 
 =================== =========== ===========
 unit                release 1.2 release 2.0
 =================== =========== ===========
-FFE, two positions  912         256
-rotator, two        368         160
-gradient            928         440
+FFE, two positions  912         360
+rotator, two        368         256
+gradient            928         680
 decision, two       92          92
 accumulators        960         960
 taps                320         320
 boundary and delays 968         968
-total               4,548       3,196
+total               4,548       3,636
 =================== =========== ===========
 
 The moved registers have no reset, like the pipeline registers they
@@ -683,24 +695,24 @@ targets are a slice outline of at most 9,660 um2 and a full-load power of at
 most 30.85 mW (TT, workload activity), 85% and 90% of release 1.2's 11,371
 um2 and 34.28 mW. Each unit was synthesized alone with the slice's flow
 settings (slow corner, before placement), release 1.2's RTL and the new
-one:
+one (``make unit-report``):
 
 ==================== ====== ===== ======= ====== ===== =======
 ..                   release 1.2          release 2.0
 -------------------- -------------------- --------------------
 unit                 cells  flops um2     cells  flops um2
 ==================== ====== ===== ======= ====== ===== =======
-FFE, one position    9,067  456   1,143.0 7,586  128   955.5
-rotator, one         3,438  184   441.6   2,852  80    359.4
-gradient             14,508 928   1,908.5 12,853 440   1,660.0
-decision, one        542    46    61.7    542    46    61.7
+FFE, one position    9,067  456   1,143.0 7,231  180   938.3
+rotator, one         3,438  184   441.6   2,766  128   364.4
+gradient             14,508 928   1,908.5 13,854 680   1,786.6
+decision, one        546    46    62.0    546    46    62.0
 accumulators         5,792  960   758.2   5,792  960   758.2
 taps                 1,288  320   175.6   1,288  320   175.6
-slice                47,485 4,548 6,409.5 42,745 3,196 5,658.4
+slice                47,489 4,548 6,409.7 42,981 3,636 5,765.9
 ==================== ====== ===== ======= ====== ===== =======
 
 Units synthesized alone do not add up to the slice, which is synthesized
-whole and shares logic across units. The slice row also lacks the 33
+whole and shares logic across units. The slice row also lacks the 29
 buffers and tie cells that the flow adds for OpenROAD (47,518 cells in run
 r05), so the saving rests on the slice rows alone. The slice loses 12% of
 its cell area, a third of it in flops. With the scan flops' larger cells the
