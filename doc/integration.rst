@@ -257,14 +257,15 @@ Scan chains
 
 Each copy has 20 chains, each from ``scan_in[i]`` to ``scan_out[i]``: chains 0
 to 3 run through the top's 2,820 scan flops, 705 each, and chains 4 to 19
-are the slices' own chains, four a slice of 1,137 flops each (slice ``k``
-takes ``scan_in[4k+4]`` to ``scan_in[4k+7]``), 21,012 scan flops in all. Every
+are the slices' own chains, four a slice of 909 flops each (slice ``k``
+takes ``scan_in[4k+4]`` to ``scan_in[4k+7]``), 17,364 scan flops in all. Every
 flop is ASAP7's SDFHx1, whose only output is QN, so each flop inverts; the
 stitch record of each level (``build/LEVEL/scan_chains.txt``) gives every
 chain's flops in order and whether it inverts as a whole, and none of the
 20 does. Copies chain through the channel: copy ``b``'s ``scan_out[i]``
 feeds copy ``b + 1``'s ``scan_in[i]``, so a stack of seven has 20 chains of
-4,935 (top) and 7,959 (slice) flops. ``scan_out`` is held low unless
+4,935 (top) and 6,363 (slice) flops. Release 1.2's slices had chains of
+1,137 flops (7,959 in a stack of seven). ``scan_out`` is held low unless
 ``test_mode`` is high. Scan shift was simulated at zero delay only (a flush
 of every chain of one copy, at both levels); shift timing is signed off at
 scan_clk's 10 ns, with hold at FF of +4.6 ps at worst inside a copy.

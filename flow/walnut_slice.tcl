@@ -24,10 +24,15 @@ set abc_delay_ps 660
 set slvt_share_max 32.0
 
 # Floorplan
+# Release 2.0's outline target (85% of release 1.2's) needs 66%. At 66% the
+# slice routed with no overflow and no violation (trial a05), with 13% of
+# M2's and 3% of M3's gcells full at global routing, against 11% and 1% at
+# 62% in release 1.2.
+set utilization 66.0
+
 # The slice is about 2.4 times as wide as it is tall, so that four of them
 # stacked with three channels and the two strips give an outline about 1.5
 # times as tall as it is wide.
-set utilization 62.0
 set width_over_height 2.4
 set core_margin 1.08
 set pin_layer_horizontal M4
