@@ -16,7 +16,7 @@ TOP_DESIGN ?= walnut_rx
 RELEASE_TOP := build/$(TOP_DESIGN)
 RELEASE_SUFFIX := $(patsubst walnut_rx%,%,$(TOP_DESIGN))
 RELEASE_TARGETS := build/targets$(RELEASE_SUFFIX)
-SLICE_RTL := $(wildcard rtl/walnut_slice*.v) rtl/walnut_config.vh
+SLICE_RTL := $(wildcard rtl/walnut_slice*.v) rtl/walnut_clock_gate.v rtl/walnut_config.vh
 TOP_RTL := $(wildcard rtl/walnut_rx*.v) rtl/walnut_clock_gate.v rtl/walnut_clock_mux.v \
 	rtl/walnut_reset_sync.v rtl/walnut_sram.v rtl/walnut_config.vh
 SETUP := flow/setup.tcl flow/kit.tcl

@@ -1,7 +1,8 @@
 {
   "top": "walnut_slice",
   "files": [
-    "rtl/walnut_slice*.v"
+    "rtl/walnut_slice*.v",
+    "rtl/walnut_clock_gate.v"
   ],
   "inc": [
     "rtl"

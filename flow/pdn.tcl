@@ -13,7 +13,14 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_connect -grid core -layers {M1 M2}
 
 if {$level eq "block"} {
-    # Supply pins: M5 straps over the whole block
+    # Supply pins: M5 straps over the whole block, centred on the core, so that
+    # no edge is more than half a pitch from a strap
+    set block [ord::get_db_block]
+    set core_width [expr {[[$block getCoreArea] dx] / double([$block getDbUnitsPerMicron])}]
+    set pair_width [expr {2 * $strap_width + $strap_spacing}]
+    set spare [expr {$core_width - $pair_width - $strap_pitch * floor(($core_width - $pair_width) / $strap_pitch)}]
+    set strap_offset [expr {round($spare / 2.0 * 1000) / 1000.0}]
+    puts "M5 strap offset $strap_offset um in a core $core_width um wide"
     add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
         -pitch $strap_pitch -offset $strap_offset
     add_pdn_connect -grid core -layers {M2 M5}

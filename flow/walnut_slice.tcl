@@ -5,7 +5,7 @@ set level block
 set threads 8
 
 # Sources
-set rtl_files [lsort [glob rtl/walnut_slice.v rtl/walnut_slice_*.v]]
+set rtl_files [lsort [glob rtl/walnut_slice.v rtl/walnut_slice_*.v rtl/walnut_clock_gate.v]]
 set rtl_include rtl
 set sdc_func constraints/walnut_slice.func.sdc
 set sdc_shift constraints/walnut_slice.shift.sdc
@@ -50,7 +50,6 @@ set rail_width 0.018
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
-set strap_offset 1.5
 
 # Scan
 set scan_chains 4

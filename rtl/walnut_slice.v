@@ -115,6 +115,7 @@ module walnut_slice #(
     walnut_slice_taps u_taps (
         .clk        (clk),
         .rst_n      (reset_n),
+        .test_mode  (test_mode),
         .tap_data   (tap_data_q),
         .tap_index  (tap_index_q),
         .tap_load   (tap_load_q),
@@ -185,6 +186,7 @@ module walnut_slice #(
     walnut_slice_accumulator u_accumulator (
         .clk       (clk),
         .rst_n     (reset_n),
+        .test_mode (test_mode),
         .gradient  (gradient),
         .valid     (valid[13]),
         .snap      (grad_snap_q),

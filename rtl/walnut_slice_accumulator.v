@@ -1,7 +1,9 @@
 // Gradient accumulators of the slice. The stage 13 gradient of every
 // qualified word goes into one 24-bit accumulator per real tap component. A
 // snapshot takes the accumulators with this edge's word included and clears
-// them, and the tap engine reads the snapshots one tap index at a time.
+// them, and the tap engine reads the snapshots one tap index at a time. The
+// snapshots are clocked through a gate that opens only for a snapshot or the
+// reset, because they hold their values for whole update periods.
 `include "walnut_config.vh"
 
 module walnut_slice_accumulator #(
@@ -9,6 +11,7 @@ module walnut_slice_accumulator #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 test_mode,
     input  wire [TAPS*8*14-1:0] gradient,
     input  wire                 valid,
     input  wire                 snap,
@@ -17,8 +20,16 @@ module walnut_slice_accumulator #(
 );
 
     wire [TAPS*8*24-1:0] snapshots;
+    wire                 snapshot_clk;
 
     genvar component;
+
+    walnut_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (!rst_n || snap),
+        .test_mode (test_mode),
+        .gated_clk (snapshot_clk)
+    );
 
     generate
         for (component = 0; component < TAPS*8; component = component + 1) begin : accumulator
@@ -31,15 +42,17 @@ module walnut_slice_accumulator #(
             wire [23:0] sum = valid ? total + {{10{term[13]}}, term} : total;
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!rst_n || snap)
                     total <= 24'd0;
-                    snapshot <= 24'd0;
-                end else if (snap) begin
-                    total <= 24'd0;
-                    snapshot <= sum;
-                end else begin
+                else
                     total <= sum;
-                end
+            end
+
+            always @(posedge snapshot_clk) begin
+                if (!rst_n)
+                    snapshot <= 24'd0;
+                else
+                    snapshot <= sum;
             end
 
             assign snapshots[component*24 +: 24] = snapshot;

@@ -1,4 +1,6 @@
-// Shadow and active tap registers.
+// Shadow and active tap registers. Each register set is clocked through its
+// own gate, which opens only for a load, a commit or the reset, because the
+// taps hold their values for whole update periods.
 `include "walnut_config.vh"
 
 module walnut_slice_taps #(
@@ -6,6 +8,7 @@ module walnut_slice_taps #(
 ) (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_mode,
     input  wire [79:0]        tap_data,
     input  wire [1:0]         tap_index,
     input  wire               tap_load,
@@ -18,6 +21,7 @@ module walnut_slice_taps #(
     localparam [TAPS*80-1:0] IDENTITY = {{(TAPS*80-80){1'b0}}, UNITY} << 80;
 
     wire [TAPS*80-1:0] shadow;
+    wire               active_clk;
 
     genvar tap;
 
@@ -25,12 +29,20 @@ module walnut_slice_taps #(
     generate
         for (tap = 0; tap < TAPS; tap = tap + 1) begin : shadow_tap
             localparam [1:0] INDEX = tap;
+            wire       shadow_clk;
             reg [79:0] value;
 
-            always @(posedge clk) begin
+            walnut_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (!rst_n || (tap_load && tap_index == INDEX)),
+                .test_mode (test_mode),
+                .gated_clk (shadow_clk)
+            );
+
+            always @(posedge shadow_clk) begin
                 if (!rst_n)
                     value <= IDENTITY[tap*80 +: 80];
-                else if (tap_load && tap_index == INDEX)
+                else
                     value <= tap_data;
             end
 
@@ -39,10 +51,17 @@ module walnut_slice_taps #(
     endgenerate
 
     // Active taps
-    always @(posedge clk) begin
+    walnut_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (!rst_n || tap_commit),
+        .test_mode (test_mode),
+        .gated_clk (active_clk)
+    );
+
+    always @(posedge active_clk) begin
         if (!rst_n)
             taps <= IDENTITY;
-        else if (tap_commit)
+        else
             taps <= shadow;
     end
 
