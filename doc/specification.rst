@@ -434,6 +434,14 @@ boundary and delays 968         968
 total               4,548       3,636
 =================== =========== ===========
 
+The shadow and active taps and the accumulators' snapshots, 704 flops of
+the slice, hold their values for whole update periods. Each set is clocked
+through its own kit clock gate, which opens only for a load, a commit, a
+snapshot or the reset and is held open by ``test_mode``, like the top's
+regional gates. Their values in every cycle are those of release 1.2, and
+their clock power falls to the cycles in which they load. The four gates
+are the slice's only ones.
+
 The moved registers have no reset, like the pipeline registers they
 replace. Every output that they reach is masked by ``v`` or, for
 ``cap_data``, written only for qualified words.
@@ -645,10 +653,11 @@ sit in the east strip at mid-height, the ``dec_data`` registers at the east
 edge, and the AXI logic and crossings in the north-east corner.
 
 Slices route on M1 to M5, with M1 and M2 rails and M5 straps as their supply
-pins. The top routes signals up to M7, over the slices on M6 and M7. Its grid
-runs M6 and M7 straps over everything and M8 and M9 meshes, fed at VDD and
-VSS bumps at a 50 um pitch per rail, each modelled as source points across
-its pad. No signal uses M8 or M9, so their straps are 2 um wide, the widest
+pins. The straps are 5.4 um apart and centred on the slice's core, so that
+neither edge is more than half a pitch from one. The top routes signals up
+to M7, over the slices on M6 and M7. Its grid runs M6 and M7 straps over
+everything and M8 and M9 meshes, fed at VDD and VSS bumps at a 50 um pitch
+per rail, each modelled as source points across its pad. No signal uses M8 or M9, so their straps are 2 um wide, the widest
 that the rules allow, 6.25 um apart per rail. The bumps of each rail stand on
 a 50 um square grid, with the rows of VDD and VSS alternating every 25 um,
 centred on the die with every 16 um pad inside it; each pad covers two M9
@@ -714,25 +723,24 @@ slice                47,489 4,548 6,409.7 42,981 3,636 5,765.9
 Units synthesized alone do not add up to the slice, which is synthesized
 whole and shares logic across units. The slice row also lacks the 29
 buffers and tie cells that the flow adds for OpenROAD (47,518 cells in run
-r05), so the saving rests on the slice rows alone. The slice loses 12% of
-its cell area, a third of it in flops. With the scan flops' larger cells the
-area to place falls from 6,740 to about 5,890 um2, and at 62% utilization
-that gives an outline of about 153 by 65 um (about 9,970 um2, 88%). The
-outline target needs about 64% utilization as well. The utilization may be
-raised above 62% only where the slice's global routing at the higher figure
-has no overflow and its congestion map shows no hot spot along the sample
-bus at the west edge, with setup nearly met. Otherwise it stays at the
-highest figure that passes, and a missed outline target is stated with its
-best figure.
+r05), so the saving rests on the slice rows alone. The slice loses 10% of
+its cell area and 20% of its flops. With the scan flops' larger cells the
+area to place falls from 6,740 to 6,033 um2 (trial a04), and at 62%
+utilization that gives an outline of 154.9 by 65.9 um (10,203 um2, 90%).
+The outline target needs 66% utilization, which gives 149.4 by 64.3 um
+(9,598 um2, 84%). The utilization may be raised above 62% only where the
+slice's global routing at the higher figure has no overflow and its
+congestion map shows no hot spot along the sample bus at the west edge,
+with setup nearly met, and where the slice then routes without violations.
+Otherwise it stays at the highest figure that passes, and a missed outline
+target is stated with its best figure. The trials are in the record "Slice
+area recovery, trials a01 to a05".
 
 The prefix adders stay Kogge-Stone, because the default tree saves under 1%
-of a unit's area at this delay target (2% on the accumulators), which ABC
-sets more than the adders do. Full adder cells (FAx1) for the adder trees
-were tried on the rotator and made it 5% larger, because ABC maps the trees
-better than fixed full adders with their inverted outputs. Stage 4 now holds
-the Booth selection, a 24-row tree and a 19-bit adder in one cycle, so the
-slice's placement and global route are judged on the worst paths of each
-stage and on the SLVT share before the block is built.
+of the slice's area at this delay target (1% at a01), which ABC sets more
+than the adders do. Full adder cells (FAx1) for the adder trees were tried
+on the rotator and made it 5% larger, because ABC maps the trees better
+than fixed full adders with their inverted outputs.
 
 The top is floorplanned again around the smaller slice by the same rules
 (Floorplan), so its die shrinks as well, and its bumps, power grid and clock

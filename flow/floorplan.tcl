@@ -35,7 +35,8 @@ global_connect
 # resizes them, and each one carries its master in a property for the checks.
 set kept [open $out_dir/kept_cells.txt]
 foreach name [split [string trim [read $kept]] "\n"] {
-    set inst [$block findInst $name]
+    # The database keeps the brackets of a generate scope escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} {
         error "kept cell $name is not in the netlist"
     }
