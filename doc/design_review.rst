@@ -400,3 +400,129 @@ review, and B1 to B9 are the review's.
      - The specification gives the TAPS = 3 sizes of the sums and states
        that the block is built with two taps.
      - Verilator lint of the slice at TAPS = 3, run by hand
+
+The plan was amended after placement trials (carry-save cuts, the gradient
+over two stages, clock gates on the held registers, 66% utilization and
+centred straps) and reviewed again in the same way. C1 to C17 are that
+review's cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A slice miter from a free state feeds different values from the
+       unmatched pipeline registers into matched accumulators, and a free
+       gate latch can load taps that release 1.2 never loads.
+     - serious
+     - The slice as a whole is proved from the same reset in both
+       versions, with outputs compared once the pipelines have filled.
+     - equivalence proofs
+   * - C2
+     - The requirements set 62% utilization and the freeze names release
+       1.1's outline, while release 2.0 aims at 66% and a smaller slice.
+     - serious
+     - The locked limits bound the outline from above and are unchanged.
+       Release 2.0's freeze commit is its clean run's, and the Sizes section
+       gives the utilization rule that allows 66%.
+     - sign-off ``goals`` (die area), floorplan checks
+   * - C3
+     - The section Release 1.2 as an ECO counts release 1.1's nets and
+       layouts, which a rebuilt top no longer has.
+     - minor
+     - That section describes the build at release 1.2's commit, and the
+       ECO on a new top takes its budget from that top (case A3).
+     - sign-off of ``walnut_rx_eco`` on the trial build
+   * - C4
+     - The text counted three gated sets and four gates, and TAPS = 3 has
+       five.
+     - minor
+     - A table lists each gate, its flops and its enable, and the TAPS = 3
+       count is given.
+     - testbench, ``make unit-report``
+   * - C5
+     - Stage labels called carry-save registers rounded sums and the
+       stage-12 sums products.
+     - minor
+     - Labels name the carry-save form, the adder and saturation stages and
+       the sums of position 0's products.
+     - specification
+   * - C6
+     - The gradient's sum is closed twice and its stage-13 tree has 7 rows,
+       against the text.
+     - minor
+     - The text states the exception and the table gives 7 rows.
+     - specification
+   * - C7
+     - The unit table came from RTL without the clock gates.
+     - minor
+     - ``make unit-report`` ran again with the gates (slice 5,687.4 um2).
+     - ``make unit-report``
+   * - C8
+     - The shadow taps of index 1 change nothing that the top's engine
+       makes visible at TAPS = 2.
+     - minor
+     - Kept: a slice can see ``tap_data`` change between the last load and
+       the commit at its own ports, so removing the row changes the
+       slice's function (the slice's own bench covers that case).
+     - testbench of the slice alone
+   * - C9
+     - A make target that synthesizes release 1.2 beside the new RTL was
+       read as a comparison study.
+     - minor
+     - Kept: the release's targets ask for cells, flops and area by unit
+       before and after, and the target rebuilds those figures.
+     - ``make unit-report``
+   * - C10
+     - The glitch caveat named stages 4 and 7 only.
+     - minor
+     - It names stages 4, 7, 10, 12 and 13.
+     - specification
+   * - C11
+     - The source of each gate enable was not given.
+     - minor
+     - Every enable comes from the slice's boundary registers and is timed
+       like any path between two slice registers.
+     - sign-off ``slack`` and ``clocks`` of the slice
+   * - C12
+     - The gated subtrees' insertion and skew were not covered.
+     - minor
+     - The gated flops are held to the slice's insertion and skew budgets
+       with the others.
+     - sign-off ``clocks`` of the slice, own check ``clock_targets``
+   * - C13
+     - Where release 1.2's RTL for the proofs comes from was not given.
+     - minor
+     - Copies generated from its commit with renamed modules, used only by
+       the proofs and the unit figures.
+     - equivalence proofs
+   * - C14
+     - The utilization rule had no measured figures.
+     - minor
+     - The Sizes section gives the global-routing figures at 66% against
+       release 1.2's and the clean detailed route.
+     - trial a05
+   * - C15
+     - The strap pitch and pairing were not stated.
+     - minor
+     - A VDD and a VSS strap repeat every 5.4 um as a pair, centred on the
+       core.
+     - sign-off ``ir`` of the slice
+   * - C16
+     - The standing of the outline and power targets and of the glitch
+       caveat was not given.
+     - minor
+     - They are the release's own targets, not sign-off limits, read from
+       sign-off's figures, with the caveat stated.
+     - sign-off ``power`` and figures
+   * - C17
+     - TAPS = 3 gate count, stage-12 width and timing were not given.
+     - minor
+     - Given (five gates, 408 bits), with the timing at TAPS = 3 stated as
+       not closed.
+     - Verilator lint at TAPS = 3, run by hand

@@ -64,11 +64,11 @@ stage level   contents
 1     top     in_reg: samples and valid; ovl_north_data driven from it
 2     top     align_reg (own samples) and ovl_reg (overlap from the south)
 3     slice   boundary register of ``smp_data`` and ``smp_valid``
-4     slice   FFE sums, rounded (bits 18:7 of ``S + 64``)
-5     slice   FFE saturation (``y``)
+4     slice   FFE sums in carry-save form, bits 18:7 of ``S + 64``
+5     slice   FFE adder and saturation (``y``)
 6     slice   copy of ``y``
-7     slice   rotator sums, rounded (bits 19:8)
-8     slice   rotator saturation (``z``)
+7     slice   rotator sums in carry-save form, bits 19:8
+8     slice   rotator adder and saturation (``z``)
 9     slice   slicer, decoder, error, per-symbol phase error
 10    slice   boundary register of ``dec_*``, ``perr_data`` and ``cap_data``
 11    top     ``dec_data`` and ``dec_valid`` output register
@@ -216,8 +216,8 @@ unqualified word.
 ====== ===== ============================================
 stage  level register
 ====== ===== ============================================
-7      slice rotator sums of word ``m``, rounded
-8      slice rotator saturation (``z``)
+7      slice rotator sums of word ``m`` in carry-save form
+8      slice rotator adder and saturation (``z``)
 9      slice per-symbol phase error
 10     slice ``perr_data`` boundary register (slice sum)
 11     top   four-way sum ``E``
@@ -358,7 +358,8 @@ Every sum of products in the slice is built as a single adder tree. The
 radix-4 Booth rows of all its products, their negation bits, and one constant
 that joins the rows' sign-extension constants with the rounding constant are
 reduced three to two by full adders until a sum word and a carry word remain.
-One carry-propagate adder then closes the sum. No sum can overflow its width,
+One carry-propagate adder then closes the sum, and only the gradient's sum
+is closed twice (below). No sum can overflow its width,
 so each one is exact and equals the sum of its products taken one by one.
 
 Where a sum is rounded, the register after the tree holds the carry-save
@@ -377,12 +378,13 @@ FFE, S + 64   8         8        24   19    18:7 4          5
 rotator       8         2        10   20    19:8 7          8
 rotate-back   8         2        6    16    15:8 10         11
 gradient, p0  16        2        6    14    12:0 12         12
-gradient      16        2, sum   6    14    13:0 13         13
+gradient      16        2, sum   7    14    13:0 13         13
 ============= ========= ======== ==== ===== ==== ========== ===========
 
 At TAPS = 3 the FFE sum has 12 products and 36 rows, the gradient has 24
-sums, and the tables below grow with the third tap in the same way. The
-block is built with two taps.
+sums, stage 12 holds 408 bits and the slice has five clock gates. The
+block is built with two taps, and the timing of the longer stage-4 tree at
+TAPS = 3 has not been closed.
 
 The slice thus has 56 carry-propagate adders in its datapath, against 152
 in release 1.2, where every product had its own adder and partial sums were
@@ -401,14 +403,14 @@ only moves to a narrower point. Release 2.0 moves these:
 path         stage release 1.2 (bits per slice)     release 2.0 (bits per slice)
 ============ ===== ================================ ====================================
 FFE          4     products (544)                   carry-save sums, bits 18:7 (200)
-FFE          5     tap sums of each filter (288)    ``y`` (80)
+FFE          5     tap sums of each filter (288)    ``y``, added and saturated (80)
 FFE          6     ``y`` (80)                       copy of ``y`` (80)
 rotator      7     products (304)                   carry-save sums, bits 19:8 (200)
 rotator      8     ``z`` (64)                       ``z`` (64)
 gradient     10    rotate-back products (240)       carry-save ``e'``, bits 15:8 (136)
 gradient     11    ``e'`` (48)                      ``e'`` (48)
-gradient     12    products of each position (416)  products of position 0 (208), position
-                                                    1's ``e'`` and tap inputs (72)
+gradient     12    products of each position (416)  sums of position 0's products (208),
+                                                    position 1's ``e'`` and tap inputs (72)
 gradient     13    gradients (224)                  gradients (224)
 ============ ===== ================================ ====================================
 
@@ -439,21 +441,38 @@ the slice, hold their values for whole update periods. Each set is clocked
 through its own kit clock gate, which opens only for a load, a commit, a
 snapshot or the reset and is held open by ``test_mode``, like the top's
 regional gates. Their values in every cycle are those of release 1.2, and
-their clock power falls to the cycles in which they load. The four gates
-are the slice's only ones.
+their clock power falls to the cycles in which they load. Every enable
+comes from the slice's boundary registers, so it is timed like any path
+between two of the slice's registers, and the gated flops are held to the
+slice's insertion and skew budgets with the others.
+
+=================== ===== =============================================
+gate                flops opens when
+=================== ===== =============================================
+shadow taps, index  80    ``tap_load_q`` and ``tap_index_q`` is the
+k (one per tap)           index, or the reset
+active taps         160   ``tap_commit_q``, or the reset
+snapshots           384   ``grad_snap_q``, or the reset
+=================== ===== =============================================
+
+The shadow taps of index 1 hold the same row as ``tap_data`` at every
+commit that the top's tap engine makes at TAPS = 2, but a slice can see
+``tap_data`` change between the last load and the commit at its own ports,
+so the register stays.
 
 The moved registers have no reset, like the pipeline registers they
 replace. Every output that they reach is masked by ``v`` or, for
 ``cap_data``, written only for qualified words.
 
 Each rewritten unit is proved equal to its release 1.2 version, both in one
-miter with the same inputs. A unit without held state starts from any state,
-and its outputs must agree from the edge at which its pipeline has filled
-(the third for the FFE, the second for the rotator and the fourth for the
-gradient). The slice as a whole is proved the same way, with the registers
-that hold state across words matched by name between the two versions: the
-shadow and active taps, accumulators, snapshots, the window and its delay
-lines, the qualifier and the boundary registers.
+miter with the same inputs. Release 1.2's sources for the proofs are copies
+generated from its commit, with their modules renamed. A unit without held
+state starts from any state, and its outputs must agree from the edge at
+which its pipeline has filled (the third for the FFE, the second for the
+rotator and the fourth for the gradient). The slice as a whole starts both
+versions from the same reset, since its unmatched pipeline registers would
+otherwise feed different values into matched accumulators, and the outputs
+must agree once every pipeline has filled.
 
 Clocks
 ------
@@ -653,8 +672,9 @@ sit in the east strip at mid-height, the ``dec_data`` registers at the east
 edge, and the AXI logic and crossings in the north-east corner.
 
 Slices route on M1 to M5, with M1 and M2 rails and M5 straps as their supply
-pins. The straps are 5.4 um apart and centred on the slice's core, so that
-neither edge is more than half a pitch from one. The top routes signals up
+pins. A VDD and a VSS strap, 0.12 um wide and 0.072 um apart, repeat every
+5.4 um, centred on the slice's core, so that neither edge is more than half
+a pitch from a pair. The top routes signals up
 to M7, over the slices on M6 and M7. Its grid runs M6 and M7 straps over
 everything and M8 and M9 meshes, fed at VDD and VSS bumps at a 50 um pitch
 per rail, each modelled as source points across its pad. No signal uses M8 or M9, so their straps are 2 um wide, the widest
@@ -715,26 +735,27 @@ FFE, one position    9,067  456   1,143.0 7,231  180   938.3
 rotator, one         3,438  184   441.6   2,766  128   364.4
 gradient             14,508 928   1,908.5 13,854 680   1,786.6
 decision, one        546    46    62.0    546    46    62.0
-accumulators         5,792  960   758.2   5,792  960   758.2
-taps                 1,288  320   175.6   1,288  320   175.6
-slice                47,489 4,548 6,409.7 42,981 3,636 5,765.9
+accumulators         5,792  960   758.2   5,273  960   719.0
+taps                 1,288  320   175.6   731    320   122.8
+slice                47,489 4,548 6,409.7 42,436 3,636 5,687.4
 ==================== ====== ===== ======= ====== ===== =======
 
 Units synthesized alone do not add up to the slice, which is synthesized
 whole and shares logic across units. The slice row also lacks the 29
 buffers and tie cells that the flow adds for OpenROAD (47,518 cells in run
-r05), so the saving rests on the slice rows alone. The slice loses 10% of
-its cell area and 20% of its flops. With the scan flops' larger cells the
-area to place falls from 6,740 to 6,033 um2 (trial a04), and at 62%
-utilization that gives an outline of 154.9 by 65.9 um (10,203 um2, 90%).
-The outline target needs 66% utilization, which gives 149.4 by 64.3 um
-(9,598 um2, 84%). The utilization may be raised above 62% only where the
-slice's global routing at the higher figure has no overflow and its
-congestion map shows no hot spot along the sample bus at the west edge,
-with setup nearly met, and where the slice then routes without violations.
-Otherwise it stays at the highest figure that passes, and a missed outline
-target is stated with its best figure. The trials are in the record "Slice
-area recovery, trials a01 to a05".
+r05), so the saving rests on the slice rows alone. The slice loses 11% of
+its cell area and 20% of its flops, and the clock gates of the taps and
+snapshots remove the hold multiplexers of 704 flops. With the scan flops'
+larger cells the area to place falls from 6,740 to 5,965 um2 (trial a06),
+and at 62% utilization that would give an outline of about 10,100 um2
+(89%). The outline target needs 66% utilization, at which the slice is
+149.0 by 63.7 um (9,493 um2, 83%). Utilization may rise above 62% only where
+the slice's global routing at the higher figure has no overflow and no hot
+spot along the sample bus at the west edge, with setup met, and where the
+slice then routes without violations. At 66% the slice of trial a05 did all
+three, with 13% of M2's and 3% of M3's gcells full at global routing
+against 11% and 1% in release 1.2, so the slice is built at 66%. The
+trials are in the record "Slice area recovery, trials a01 to a06".
 
 The prefix adders stay Kogge-Stone, because the default tree saves under 1%
 of the slice's area at this delay target (1% at a01), which ABC sets more
@@ -746,11 +767,13 @@ The top is floorplanned again around the smaller slice by the same rules
 (Floorplan), so its die shrinks as well, and its bumps, power grid and clock
 trunks are laid out again by the same scripts.
 
-Power is the sign-off figure at TT with the workload's activity from
-zero-delay gate-level simulation, as for release 1.2. It counts no glitches,
-and the deeper adder trees of stages 4 and 7 glitch more than release 1.2's
-registered products, so the saving in silicon may be smaller than the
-figures show.
+The outline and power targets are the release's own and are not among
+the sign-off limits. They are read from sign-off's ``die_area_um2`` and
+``power_mw`` of walnut_slice. Power is the sign-off figure at TT with the
+workload's activity from zero-delay gate-level simulation, as for release
+1.2. It counts no glitches, and the deeper adder trees of stages 4, 7, 10,
+12 and 13 glitch more than release 1.2's registered products, so the
+saving in silicon may be smaller than the figures show.
 
 RTL freeze
 ----------
@@ -772,7 +795,9 @@ failing test, and the record of the run that calls for it goes into
 Release 2.0 changes the slice's RTL alone (Slice arithmetic and registers).
 The top's RTL and its ``LOOP_FREQ`` patch stay those of release 1.2, and the
 ECO is applied to the top built around the new slice. Release 1.2's layouts
-are rebuilt by ``make signoff`` at its commit.
+are rebuilt by ``make signoff`` at its commit, and the section Release 1.2
+as an ECO describes that build. Release 2.0's RTL is frozen at the commit
+of its clean run, which the release names.
 
 Release 1.2 as an ECO
 ---------------------

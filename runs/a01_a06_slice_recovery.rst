@@ -1,0 +1,147 @@
+Slice area recovery, trials a01 to a06
+======================================
+
+Release 2.0 recovers area and power in walnut_slice without changing what
+it does (the specification, Slice arithmetic and registers). Release 1.2's
+slice gives every Booth product its own carry-propagate adder and registers
+the products and their partial sums. The plan sums all products of an output
+in one adder tree with one carry-propagate adder and moves the pipeline
+registers to narrower points, with every path keeping its count of
+registers. These six trials ran the slice flow from synthesis to global
+routing at 8 threads, each from an empty slice folder, and were judged
+against release 1.2's clean run r22 at the same stages. Each trial's figures
+come from the flow's reports (``reports/placed.txt`` and
+``reports/global_route.txt``) and from an OpenSTA session on the saved
+databases that took the worst setup slack of each stage's endpoints.
+
+a01: one tree and adder per sum
+-------------------------------
+
+Commit 7f024e7. The FFE summed all 24 Booth rows of an output component with
+the rounding constant in stage 4 and kept bits 18:7, the rotator its 10 rows
+in stage 7, and the gradient rotated back in one cycle (stage 10), carried
+the error through stages 11 and 12 and summed both positions' 12 rows in
+stage 13. Synthesis gave 42,751 cells and 3,196 flops (r22: 47,518 and
+4,548), but took 893 s against 44 s, and the placed slice missed setup:
+
+::
+
+   default setup worst   -150.7 ps, total   -23634.8 ps
+
+   stage endpoints                                   worst (ps)
+   lane.u_ffe (stage 4 sums)                           -150.7
+   lane.u_rotator (stage 7 sums)                       -122.3
+   gradient (stage 13)                                 -116.7
+   u_gradient.rotate_back (stage 10)                    -95.3
+   u_accumulator                                        -55.1
+
+The accumulators did not change, yet missed by 55 ps. Their 24-bit adders
+were mapped as ripple chains of seven MAJ cells: ABC relaxes its delay
+target to the deepest path it cannot meet, so the 24-row FFE sum let it
+trade every other path for area. The trial stopped after placement.
+
+a02: carry-save cuts
+--------------------
+
+Commit 8086352. The FFE, rotator and rotate-back reduce their rows in a
+carry-save tree (``walnut_slice_compressor``), register the kept bits of the
+sum and carry words with the carry out of the dropped bits, and add and
+saturate in the next stage. 42,852 cells, 3,476 flops and 44 s of synthesis.
+Before repair (global placement) the worst setup was -150.3 ps with -16,589
+ps in all (r22: -57.6 and -3,489), now in stage 13 of the gradient (-150.3
+ps, 108 endpoints) and stage 4 of the FFE (-83.7 ps, 176 endpoints).
+Placement repaired it to +4.7 ps, but with 7.9% SLVT cells, and after global
+routing the share reached 13.6% (r22: 5.6%).
+
+a03: a02 at 66% utilization
+---------------------------
+
+a02's RTL with the floorplan at 66%, to see the routing room of the smaller
+outline: 148.9 by 63.7 um (9,490 um2). Global routing had no overflow, with
+more of M2 and M3 full than in r22, and setup fell to -1.0 ps with 15.1%
+SLVT cells.
+
+a04: the gradient over two stages
+---------------------------------
+
+Commit 26ad0d5. Stage 12 registers position 0's two products of each real
+tap component (208 bits) with position 1's error and tap inputs (72 bits),
+and stage 13 adds position 1's two products to that sum. 43,042 cells and
+3,636 flops. Before repair the worst setup was -66.7 ps with -4,903 ps in all,
+close to r22, and the gradient's stages were -31.4 and -23.7 ps. After
+placement +4.1 ps with 1.5% SLVT cells, and after global routing +17.0 ps at
+SS with 7.7%.
+
+a05: a04 at 66% utilization
+---------------------------
+
+a04's RTL with the floorplan at 66% (commit 5e63e5e and a trial setting),
+149.4 by 64.3 um (9,598 um2, 84% of release 1.2's outline). Global routing
+had no overflow, with 13.0% of M2's gcells and 2.9% of M3's full, and +16.0
+ps of setup at SS with 7.7% SLVT cells. The congestion map shows M3 fuller
+in the west third, over the FFEs and the sample bus, but no gcell over
+capacity. The slice went on to detailed routing, which ended with no
+violation after five iterations (10,075 after the first, r22: 10,683), and
+to sign-off:
+
+::
+
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 0.54 % (at most 0.5), 3.78 mV at output16341 (148.041, 41.85)
+   FAIL  record       13 of 20 items passed
+   SIGNOFF FAIL walnut_slice (not signed off): 26 passed; failed: ir, record
+   figures: synth_cells=43042 die_area_um2=9598.1 core_area_um2=9141.4 cell_area_um2=6688.3
+            power_mw=31.388 setup_slack_ns=0.025577 hold_slack_ns=0.005111
+
+The record check fails because runs/signoff.csv holds release 1.2's
+figures, as expected of a trial. The drop is worst at the east edge: the
+M5 straps start 1.5 um from the core's west edge at a 5.4 um pitch, so the
+last one lies 5.3 um short of the east edge, where the output buffers sit
+(3.8 mV there against 1.0 to 1.9 mV elsewhere; r22's gap was 3.0 um).
+The power, 31.39 mW, is 91.6% of release 1.2's against the 90% target.
+``make unit-power`` splits it (TT, workload activity; r22 by the same
+rules):
+
+=================== ========= ======== ========= ======== ========
+unit                r22 flops r22 mW   a05 flops a05 mW   a05 um2
+=================== ========= ======== ========= ======== ========
+FFE, both           912       11.52    360       10.69    2,294.9
+rotator, both       368       3.82     256       3.17     783.4
+decision, both      92        0.62     92        0.62     127.3
+gradient            928       9.42     680       8.83     1,969.8
+accumulators        960       2.32     960       2.33     792.2
+taps                320       0.43     320       0.43     192.4
+boundary and delays 968       2.62     968       2.62     486.7
+clock tree          --        3.53     --        2.70     41.3
+total               4,548     34.28    3,636     31.39
+=================== ========= ======== ========= ======== ========
+
+The taps and the snapshots of the accumulators, 704 flops, change only
+once an update period, yet each of their flops draws 1.24 uW for its clock
+pin alone.
+
+Figures
+-------
+
+============================ ========= ========= ========= ========= ========= =========
+figure                       r22       a01       a02       a03       a04       a05
+============================ ========= ========= ========= ========= ========= =========
+cells after synthesis        47,518    42,751    42,852    42,852    43,042    43,042
+flops                        4,548     3,196     3,476     3,476     3,636     3,636
+cell area with scan (um2)    6,740     5,892     5,962     5,962     6,033     6,033
+utilization at floorplan     62%       62%       62%       66%       62%       66%
+outline (um)                 163.2 x   --        153.1 x   148.9 x   154.9 x   149.4 x
+                             69.7                65.9      63.7      65.9      64.3
+outline (um2)                11,371    --        10,086    9,490     10,203    9,598
+worst setup before repair    -57.6     -380.1    -150.3    -138.3    -66.7     -90.9
+setup after placement        +6.0      -150.7    +4.7      +3.6      +4.1      +5.1
+placed cells (um2)           7,247     --        6,746     6,772     6,581     6,602
+SLVT after placement         0.7%      9.3%      7.9%      6.8%      1.5%      1.6%
+setup after global route     +14.6     --        +9.0      -1.0      +17.0     +16.0
+SLVT after global route      5.6%      --        13.6%     15.1%     7.7%      7.7%
+cells after global route     7,380     --        6,849     6,880     6,690     6,719
+utilization after GR         67.9%     --        71.2%     76.1%     68.8%     73.5%
+M2 gcells full               10.8%     --        11.1%     13.1%     11.4%     13.0%
+M3 gcells full               0.8%      --        2.2%      2.5%      2.0%      2.9%
+overflow                     0         --        0         0         0         0
+============================ ========= ========= ========= ========= ========= =========

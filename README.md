@@ -15,87 +15,26 @@ slice 0 at the south, and the SRAMs and the top's logic in the east strip.*
 
 ## Status
 
-**Release 1.2.** `signoff run --release` gave SIGNOFF PASS at
-walnut_slice (run v9, 28 checks passed) and at walnut_rx_eco, the ECO'd
-top (run v10, 32 passed), on the build of run r22: the clean `make
-signoff` of commit 368a8f3, which rebuilt both levels to GDS from an empty
-build folder, applied the ECO and gave SIGNOFF PASS at walnut_slice (27
-checks passed) and at walnut_rx_eco (31 passed), with every own check of
-the ECO'd top passing (`OWN CHECKS PASS`; record "Clean run r22 and
-release 1.2"). `make signoff` at commit 368a8f3 rebuilds release 1.2.
+**Release 1.2** is the current release: `signoff run --release` gave
+SIGNOFF PASS at walnut_slice (run v9, 28 checks passed) and at
+walnut_rx_eco, the ECO'd top (run v10, 32 passed), on the build of the
+clean run r22, `make signoff` of commit 368a8f3, with every own check
+passing (record "Clean run r22 and release 1.2"). `make signoff` at commit
+368a8f3 rebuilds it. Release 1.2 adds the `LOOP_FREQ` register to release
+1.1 as a functional ECO on the signed-off top. The releases, what changed
+in each, their commits and runs and how to rebuild them are in
+`doc/releases.rst`.
 
-Release 1.2 adds one read-only register, `LOOP_FREQ` at 0x0018, which
-gives software the carrier loop's frequency estimate (the Walnut-RX
-interface, Frequency estimate). It is made as a functional ECO on the
-signed-off top of release 1.1, not by a new build: the RTL, model and
-testbench changes are patches in `eco/` that make applies to a copy of the
-sources in `build/eco`, and `flow/func_eco.tcl` writes a 64-cell patch into
-the routed top, with no start cell moved and the clock tree, pins and M8
-and M9 unchanged (the specification, Release 1.2 as an ECO). In r22 the ECO
-took 24.5 minutes at 8 threads from release 1.1's final database to GDS,
-added 64 cells and rerouted 218 of 20,355 signal nets; the top's setup is
-+20.4 ps at SS and its hold +3.3 ps at FF. The new read path has +627.4 ps
-of setup at SS and +26.1 ps of hold at FF, with -3.9 to +16.3 ps of skew
-between its clocks (record "LOOP_FREQ by functional ECO", where the ECO
-was developed in trials e01 to e03 on a copy of r21's build). r22's slice
-and its top before the ECO are r21's byte for byte, and its ECO'd top is
-trial e03's. On r22's build, the hand-off of the ECO'd top
-(run h05, `make handoff model-ports view-hold clock-regions worst-paths
-TOP_DESIGN=walnut_rx_eco`) put all 40 port groups within +2.4 and -3.3 ps
-of flat timing, hid or added no hold violation, and gave views equal to
-those of e03's copy (run h04).
-
-**Release 1.1**, the top without `LOOP_FREQ`, stands as it was declared:
-`signoff run --release` gave SIGNOFF PASS at walnut_slice
-(run v6) and at walnut_rx (run v7) on the build of run r21, the clean
-`make signoff` of commit 96dddb2 that rebuilt both levels to GDS from an
-empty build folder and gave SIGNOFF PASS at walnut_slice (27 checks
-passed) and at walnut_rx (29 passed), with every own check passing (`OWN
-CHECKS PASS`; record "Electrical ECO in two passes, clean run r20 and
-release 1.1"). `make signoff` at commit 96dddb2 rebuilds r21's layouts, and so does
-r22's build up to the ECO (`build/walnut_slice/` and `build/walnut_rx/`).
-The clean run r20 (commit 0ea6bb6, release runs v4 and v5) came before
-it and differs only in the top's timing ECO, whose 5 ps setup margin left
-the top at +6.1 ps; r21's slice is r20's byte for byte. `make handoff`
-built the views of both levels from r20's build (run h03); r21's top
-views were not compared with flat timing. Release 1.1 was first declared
-on run r19 (commit 9179adf, record "Early timing views, hold after
-routing and release 1.1"), which missed two of its targets.
-
-Release 1.1 against release 1.0 (run r18, commit 69d530f; its record gives how it was
-built, and `make signoff` at that commit rebuilds it):
-
-- The slices' timing views give each output its own earliest
-  clock-to-output in an early view beside the late one, and their input
-  checks carry the slice's own on-chip variation. The top reads them with
-  `-min` and `-max`, sign-off takes the early view at FF, and the 0.80
-  early derate is gone.
-- The top repairs hold with margins from the measured spread between the
-  global-route estimate and extraction (5 ps, and 10 ps on paths from the
-  slices, in place of 15 and 45 ps), and again on the routed, extracted
-  database in the electrical ECO, in two passes: the second repairs on the
-  extraction of the first pass's routed database, since the first times
-  the nets that it changes on their old parasitics.
-- In the shift mode, the data inputs' paths into scan flops' D pins are
-  false, since scan_en holds every scan flop on SI.
-- The top's hold buffers fell from 5,979 to 1,945 (435.9 to 141.8 um2 of
-  cells, 856 to 265 nW of leakage at TT), 629 of them launched by the
-  slices; its placed cells from 23,399 to 19,292, and its full-load power
-  from 178.6 to 177.6 mW. Setup at SS rose from +11.6 to +20.5 ps, hold at
-  FF from +1.6 to +4.7 ps.
-- The timing ECO keeps 15 ps of setup margin at SS, as the repairs before
-  it do.
-- The hand-off views of both levels lie within 2.4 ps above and 3.3 ps
-  below flat timing in all 40 port groups of both modes (run h03, `make
-  model-ports`; the slice's within 0.4 ps), and the shift SDC reads in
-  plain OpenSTA with every register clocked and sign-off's worst slacks.
-
-Every target of the release is met. The hand-off band was measured on
-r20's views (run h03).
-
-Earlier clean runs: r20 (commit 0ea6bb6), r19 (commit 9179adf), r18 (commit 69d530f, release
-1.0) and r13 (cc54609) passed at both levels; r15 (cd4f731) failed at
-walnut_rx.
+**Release 2.0** is in work. It rebuilds the slice's arithmetic to recover
+area and power with its function unchanged (the specification, Slice
+arithmetic and registers, and the release 2.0 part of Sizes), and the
+block is to be rebuilt around the smaller slice. The plan has had its
+design review (cases A1 to A5 and B1 to B9 in the Design review). The new
+slice RTL passes the testbench, the slice's coverage (100% of lines and
+branches) and its mutants (29 of 30, control 19 of 20), and its placement
+trials are in the record "Slice area recovery, trials a01 to a06". Its
+targets, a slice outline of at most 9,660 um2 and a full-load power of at
+most 30.85 mW, are not yet measured on a routed slice.
 
 The figures below are those of release 1.2, run r22, unless another run is named.
 r22's slice is r21's byte for byte, so figures of the slice alone hold for both releases.
@@ -134,9 +73,10 @@ outcomes), the Design review of the plan, and the Integration notes.
 
 ## Open items and known weaknesses
 
-- `make model-ports`, `view-hold`, `clock-regions`, `worst-paths` and
-  `loop-freq-paths` are not part of `make signoff`; on release 1.2 they ran
-  by hand on r22's build (run h05).
+- `make signoff` now also builds the hand-off views of the ECO'd top and
+  runs `model-ports`, `view-hold`, `clock-regions`, `worst-paths` and
+  `loop-freq-paths`; no clean run has done so yet (on release 1.2 they ran
+  by hand on r22's build, run h05).
 - The patch takes READ_ACCEPT as the resynthesized netlist does, clear of
   the ACCESS and READ_RESPONSE state bits, so that equivalence holds in
   every code of the one-hot state machine. A patch on the state bit alone
@@ -234,7 +174,9 @@ about 10 minutes on 15 cores (9 min 56 s at commit bfc730a).
 ```
 make final-slice abstract-slice   # walnut_slice to GDS, with its timing views
 make final-top                    # walnut_rx to GDS, against the slice's views
-make signoff                      # both levels from clean, the ECO, signoff at the slice and the ECO'd top, own checks of the ECO'd top
+make signoff                      # both levels from clean, the ECO, signoff at the slice and the ECO'd top, own checks, hand-off views and their reports
+make unit-report                  # each slice unit synthesized alone, release 1.2 against the working tree
+make unit-power                   # a routed slice's sign-off power split by unit
 make eco-source                   # the patched copy of the sources in build/eco
 make eco-top                      # the ECO on build/walnut_rx/final.odb: build/walnut_rx_eco/final.gds and its pictures
 make signoff-eco                  # signoff run signoff/walnut_rx_eco.toml on the ECO'd top
@@ -268,7 +210,8 @@ extracted wires, upsizes the drivers of any pin still over the limit and
 routes again only the nets that changed. It runs twice: the second pass
 repairs on the extraction of the first pass's routed database
 (`flow/extract.tcl`), and routes nothing where nothing changed. `make
-signoff` takes about three and a half hours on 15 cores (r22: 3 h 32 min). After a change of the
+signoff` took 3 h 32 min on 15 cores in r22, without the hand-off and its
+reports, which took about 30 minutes by hand (h05). After a change of the
 top's outline or M9 straps, `openroad -exit flow/bumps.tcl` prints the bump
 points for `signoff/walnut_rx.toml`. The reference
 model and its stimulus are rebuilt with `python3 model/gen_cases.py`, which
