@@ -48,11 +48,11 @@ build/kit/unpacked:
 	touch $@
 
 # Synthesis
-$(SLICE)/synth.v: $(SLICE_RTL) flow/synth.tcl flow/kit.tcl flow/walnut_slice.tcl build/kit/unpacked
+$(SLICE)/synth.v: $(SLICE_RTL) flow/synth.tcl flow/synth_cells.tcl flow/kit.tcl flow/walnut_slice.tcl build/kit/unpacked
 	mkdir -p $(@D)/logs
 	DESIGN=walnut_slice $(TIMED) $(@D)/logs/synth.time $(YOSYS) -c flow/synth.tcl -l $(@D)/logs/synth.log
 
-$(TOP)/synth.v: $(TOP_RTL) flow/synth.tcl flow/kit.tcl flow/walnut_rx.tcl build/kit/unpacked \
+$(TOP)/synth.v: $(TOP_RTL) flow/synth.tcl flow/synth_cells.tcl flow/kit.tcl flow/walnut_rx.tcl build/kit/unpacked \
 		$(SLICE)/abstract.done
 	mkdir -p $(@D)/logs
 	DESIGN=walnut_rx $(TIMED) $(@D)/logs/synth.time $(YOSYS) -c flow/synth.tcl -l $(@D)/logs/synth.log

@@ -81,32 +81,7 @@ opt_clean -purge
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
 
-# Registers
-# Every flop is a DFFHQN, whose scan twin SDFH replaces it after floorplan.
-set dont_use_args {}
-foreach pattern $dont_use_cells {
-    lappend dont_use_args -dont_use $pattern
-}
-set flop_lib [lindex [cell_libs $flop_vt SS] end]
-dfflibmap -liberty $flop_lib {*}$dont_use_args
-opt
-
-# Logic
-set liberty_args {}
-foreach vt $synth_vts {
-    foreach lib [cell_libs $vt SS] {
-        lappend liberty_args -liberty $lib
-    }
-}
-abc -D $abc_delay_ps {*}$liberty_args {*}$dont_use_args
-opt_clean -purge
-
-# Netlist clean-up for OpenROAD
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-setundef -zero
-insbuf -buf BUFx2_ASAP7_75t_R A Y
-opt_clean -purge
-check -assert
+source flow/synth_cells.tcl
 
 # Cell count by Vt
 set total [lindex [tee -q -s result.string select -count t:*_ASAP7_75t_*] 0]

@@ -30,31 +30,7 @@ setattr -set keep 1 t:*_ASAP7_75t_*
 synth -top $top_module -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
-# Registers
-set dont_use_args {}
-foreach pattern $dont_use_cells {
-    lappend dont_use_args -dont_use $pattern
-}
-set flop_lib [lindex [cell_libs $flop_vt SS] end]
-dfflibmap -liberty $flop_lib {*}$dont_use_args
-opt
-
-# Logic
-set liberty_args {}
-foreach vt $synth_vts {
-    foreach lib [cell_libs $vt SS] {
-        lappend liberty_args -liberty $lib
-    }
-}
-abc -D $abc_delay_ps {*}$liberty_args {*}$dont_use_args
-opt_clean -purge
-
-# Clean-up
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-setundef -zero
-insbuf -buf BUFx2_ASAP7_75t_R A Y
-opt_clean -purge
-check -assert
+source flow/synth_cells.tcl
 
 # Figures
 set unmapped [lindex [tee -q -s result.string select -count {t:$*}] 0]

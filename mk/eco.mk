@@ -35,7 +35,7 @@ $(ECO_TOP)/rtl.sha1: $(ECO_SOURCE)/patched
 # Synthesis of the patched RTL, with the frozen synthesis script
 synth-eco: $(ECO_TOP)/synth.v
 
-$(ECO_TOP)/synth.v: $(ECO_TOP)/rtl.sha1 flow/synth.tcl flow/kit.tcl flow/walnut_rx.tcl flow/walnut_rx_eco.tcl \
+$(ECO_TOP)/synth.v: $(ECO_TOP)/rtl.sha1 flow/synth.tcl flow/synth_cells.tcl flow/kit.tcl flow/walnut_rx.tcl flow/walnut_rx_eco.tcl \
 		build/kit/unpacked $(SLICE)/abstract.done
 	mkdir -p $(@D)/logs
 	DESIGN=walnut_rx_eco $(TIMED) $(@D)/logs/synth.time $(YOSYS) -c flow/synth.tcl -l $(@D)/logs/synth.log

@@ -7,7 +7,7 @@ UNITS := walnut_slice_ffe walnut_slice_rotator walnut_slice_gradient walnut_slic
 RELEASE_RTL := tests/equivalence/release_1_2
 RELEASE_SLICE_RTL := $(RELEASE_RTL)/release_walnut_slice.v $(wildcard $(RELEASE_RTL)/release_walnut_slice_*.v) \
 	$(RELEASE_RTL)/walnut_config.vh
-UNIT_SYNTH_INPUTS := flow/unit_synth.tcl flow/kit.tcl flow/walnut_slice.tcl build/kit/unpacked
+UNIT_SYNTH_INPUTS := flow/unit_synth.tcl flow/synth_cells.tcl flow/kit.tcl flow/walnut_slice.tcl build/kit/unpacked
 UNITS_NETLIST ?= $(SLICE)/final.v
 UNITS_LAYOUT ?= $(SLICE)/final.def
 UNITS_POWER_TABLE ?= build/signoff/walnut_slice/power/instances.tsv

@@ -73,6 +73,20 @@ outcomes), the Design review of the plan, and the Integration notes.
 
 ## Open items and known weaknesses
 
+Release 2.0, in work:
+
+- The top has not been built around the new slice yet. Its floorplan,
+  bumps, power grid and clock trunks are to be laid out again by their
+  scripts, the hold margins measured again and the functional ECO run on
+  the new base (design review, cases A1 to A3), so `make signoff` at the
+  current commit has not been run.
+- Four new mutant survivors, with the testbench locked as release 1.2 has
+  it: at the top, a stuck bit in a rotator Booth digit that only inputs
+  with |y| of at least 128 reach (26), and shadow tap 1's gate opening in
+  every cycle (101), which the top's engine cannot show with two taps and
+  the slice's own bench catches; at the slice, shadow tap 1's gate opening
+  on a load of index 0 (95), which both benches hide because they load
+  index 1 last. Both levels still pass their mutant bars.
 - `make signoff` now also builds the hand-off views of the ECO'd top and
   runs `model-ports`, `view-hold`, `clock-regions`, `worst-paths` and
   `loop-freq-paths`; no clean run has done so yet (on release 1.2 they ran
