@@ -754,8 +754,11 @@ the slice's global routing at the higher figure has no overflow and no hot
 spot along the sample bus at the west edge, with setup met, and where the
 slice then routes without violations. At 66% the slice of trial a05 did all
 three, with 13% of M2's and 3% of M3's gcells full at global routing
-against 11% and 1% in release 1.2, so the slice is built at 66%. The
-trials are in the record "Slice area recovery, trials a01 to a06".
+against 11% and 1% in release 1.2, so the slice is built at 66%. With the
+clock gates the routed slice of trial a06 met both targets, at 9,493 um2
+and 30.10 mW (83% and 88% of release 1.2's), with a drop of 0.29% on each
+rail. The trials are in the record "Slice area recovery, trials a01 to
+a06".
 
 The prefix adders stay Kogge-Stone, because the default tree saves under 1%
 of the slice's area at this delay target (1% at a01), which ABC sets more

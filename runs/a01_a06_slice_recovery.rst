@@ -7,9 +7,10 @@ slice gives every Booth product its own carry-propagate adder and registers
 the products and their partial sums. The plan sums all products of an output
 in one adder tree with one carry-propagate adder and moves the pipeline
 registers to narrower points, with every path keeping its count of
-registers. These six trials ran the slice flow from synthesis to global
-routing at 8 threads, each from an empty slice folder, and were judged
-against release 1.2's clean run r22 at the same stages. Each trial's figures
+registers. These six trials ran the slice flow at 8 threads from an empty
+slice folder, a01 to placement, a02 to a04 to global routing and a05 and
+a06 to GDS and sign-off, and were judged against release 1.2's clean run
+r22 at the same stages. Each trial's figures
 come from the flow's reports (``reports/placed.txt`` and
 ``reports/global_route.txt``) and from an OpenSTA session on the saved
 databases that took the worst setup slack of each stage's endpoints.
@@ -120,28 +121,97 @@ The taps and the snapshots of the accumulators, 704 flops, change only
 once an update period, yet each of their flops draws 1.24 uW for its clock
 pin alone.
 
+a06: clock gates and centred straps
+-----------------------------------
+
+Commit 2391407, with the floorplan's fix for kit cells in a generate scope
+(commit 4cdf869). The shadow and active taps and the snapshots are clocked
+through four kit clock gates that open only for a load, a commit, a
+snapshot or the reset, and the slice's M5 straps are centred on its core
+(0.357 um from each edge of a 146.8 um core). The hold multiplexers of the
+704 gated flops go, so the area to place falls to 5,965 um2 and the
+outline to 149.0 by 63.7 um (9,493 um2). Global routing had no overflow,
+12.5% of M2's and 3.2% of M3's gcells full, and +15.6 ps of setup with
+9.1% SLVT cells. Detailed routing ended with no violation, and sign-off
+passed every check but the record:
+
+::
+
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  record       13 of 20 items passed
+   SIGNOFF FAIL walnut_slice (not signed off): 27 passed; failed: record
+   figures: synth_cells=42518 die_area_um2=9493.4 core_area_um2=9038.6 cell_area_um2=6671.8
+            power_mw=30.097 setup_slack_ns=0.017405 hold_slack_ns=0.00243
+
+The drop is 0.29% on both rails, as in r22 (a05: 0.54% and 0.45%). The
+power falls to 30.10 mW, 87.8% of release 1.2's:
+
+=================== ========= ======== ========= ======== ========
+unit                r22 flops r22 mW   a06 flops a06 mW   a06 um2
+=================== ========= ======== ========= ======== ========
+FFE, both           912       11.52    360       10.60    2,308.1
+rotator, both       368       3.82     256       3.16     784.2
+decision, both      92        0.62     92        0.63     128.0
+gradient            928       9.42     680       8.75     1,943.9
+accumulators        960       2.32     960       1.91     783.4
+taps                320       0.43     320       0.05     167.4
+boundary and delays 968       2.62     968       2.64     499.3
+clock tree          --        3.53     --        2.36     57.4
+total               4,548     34.28    3,636     30.10
+=================== ========= ======== ========= ======== ========
+
+The slice's mutants leave one survivor in control logic, drawn twice (95
+and 107): shadow tap 1's gate opening on a load of index 0. Both benches
+load index 1 after index 0, as the top's engine does, so the wrong row is
+overwritten before any commit. The testbench is locked for release 2.0, so
+no test was added; the bars still pass (96.7% of all, 90% of control by
+the top's bench alone).
+
+What was kept
+-------------
+
+a06 is kept: the carry-save cuts of a02, the gradient over two stages of
+a04, 66% utilization, the clock gates and the centred straps. It meets
+both of the release's targets on the slice alone (9,493 of 9,660 um2, 30.10
+of 30.85 mW) with every sign-off check but the record passing. The
+single-cycle trees of a01 and the stage-13 tree of a02 were dropped for
+their depth. The record check fails on every trial because
+``runs/signoff.csv`` holds release 1.2's figures until a clean run records
+release 2.0's. Not run: the top around the new slice, the functional ECO
+on it, the own checks and the hand-off, which follow in the trial build of
+both levels.
+
 Figures
 -------
 
-============================ ========= ========= ========= ========= ========= =========
-figure                       r22       a01       a02       a03       a04       a05
-============================ ========= ========= ========= ========= ========= =========
-cells after synthesis        47,518    42,751    42,852    42,852    43,042    43,042
-flops                        4,548     3,196     3,476     3,476     3,636     3,636
-cell area with scan (um2)    6,740     5,892     5,962     5,962     6,033     6,033
-utilization at floorplan     62%       62%       62%       66%       62%       66%
-outline (um)                 163.2 x   --        153.1 x   148.9 x   154.9 x   149.4 x
-                             69.7                65.9      63.7      65.9      64.3
-outline (um2)                11,371    --        10,086    9,490     10,203    9,598
-worst setup before repair    -57.6     -380.1    -150.3    -138.3    -66.7     -90.9
-setup after placement        +6.0      -150.7    +4.7      +3.6      +4.1      +5.1
-placed cells (um2)           7,247     --        6,746     6,772     6,581     6,602
-SLVT after placement         0.7%      9.3%      7.9%      6.8%      1.5%      1.6%
-setup after global route     +14.6     --        +9.0      -1.0      +17.0     +16.0
-SLVT after global route      5.6%      --        13.6%     15.1%     7.7%      7.7%
-cells after global route     7,380     --        6,849     6,880     6,690     6,719
-utilization after GR         67.9%     --        71.2%     76.1%     68.8%     73.5%
-M2 gcells full               10.8%     --        11.1%     13.1%     11.4%     13.0%
-M3 gcells full               0.8%      --        2.2%      2.5%      2.0%      2.9%
-overflow                     0         --        0         0         0         0
-============================ ========= ========= ========= ========= ========= =========
+============================ ========= ========= ========= ========= ========= ========= =========
+figure                       r22       a01       a02       a03       a04       a05       a06
+============================ ========= ========= ========= ========= ========= ========= =========
+cells after synthesis        47,518    42,751    42,852    42,852    43,042    43,042    42,518
+flops                        4,548     3,196     3,476     3,476     3,636     3,636     3,636
+cell area with scan (um2)    6,740     5,892     5,962     5,962     6,033     6,033     5,965
+utilization at floorplan     62%       62%       62%       66%       62%       66%       66%
+outline (um)                 163.2 x   --        153.1 x   148.9 x   154.9 x   149.4 x   149.0 x
+                             69.7                65.9      63.7      65.9      64.3      63.7
+outline (um2)                11,371    --        10,086    9,490     10,203    9,598     9,493
+worst setup before repair    -57.6     -380.1    -150.3    -138.3    -66.7     -90.9     -77.7
+setup after placement        +6.0      -150.7    +4.7      +3.6      +4.1      +5.1      +2.3
+placed cells (um2)           7,247     --        6,746     6,772     6,581     6,602     6,509
+SLVT after placement         0.7%      9.3%      7.9%      6.8%      1.5%      1.6%      1.2%
+setup after global route     +14.6     --        +9.0      -1.0      +17.0     +16.0     +15.6
+SLVT after global route      5.6%      --        13.6%     15.1%     7.7%      7.7%      9.1%
+cells after global route     7,380     --        6,849     6,880     6,690     6,719     6,702
+utilization after GR         67.9%     --        71.2%     76.1%     68.8%     73.5%     74.1%
+M2 gcells full               10.8%     --        11.1%     13.1%     11.4%     13.0%     12.5%
+M3 gcells full               0.8%      --        2.2%      2.5%      2.0%      2.9%      3.2%
+overflow                     0         --        0         0         0         0         0
+sign-off checks passed       27        --        --        --        --        26        27
+sign-off checks failed       none      --        --        --        --        ir,       record
+                                                                               record
+slice power (mW)             34.28     --        --        --        --        31.39     30.10
+============================ ========= ========= ========= ========= ========= ========= =========
+
+Pictures: ``runs/a06_walnut_slice_final.png`` (a06 routed) and
+``runs/a06_walnut_slice_congestion.png`` (a06 at global routing, M2 to M5
+from the top, red where full).

@@ -101,3 +101,7 @@ slice's core or the top's die.
    a04, slice, 26ad0d5, "trial: gradient over stages 12 and 13; global route", +17.0, 0, --, 0, --, "43,042", "9,731", "Slice area recovery, trials a01 to a06"
    s10, slice, 5e63e5e, "sign-off: lock, design, bench, coverage, mutants on the new slice RTL; 100% lines and branches, 50 of 50 mutants caught (29 of 30, 19 of 20 by the top's bench)", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a06"
    s10, top, 5e63e5e, "sign-off: lock, design, bench, coverage, mutants; 47 of 50 caught, one new survivor in a rotator Booth digit", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a06"
+   a05, slice, "5e63e5e, utilization 66%", "trial: a04 at 66%; final, GDS; sign-off fails ir (VDD 0.54%) and record; 9,598 um2, 31.39 mW", +25.6, 0, +5.1 (FF), 0, 0, "43,042", "9,141", "Slice area recovery, trials a01 to a06"
+   s11, slice, 2391407, "sign-off: lock, design, bench, coverage, mutants with the clock gates; 100% lines and branches; one survivor (control)", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a06"
+   s11, top, 2391407, "sign-off: lock, design, bench, coverage, mutants with the clock gates; four survivors, two new", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a06"
+   a06, slice, 4cdf869, "trial: clock gates on the held registers, centred straps, 66%; final, GDS; sign-off fails only record (figures of release 1.2); 9,493 um2, 30.10 mW", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "Slice area recovery, trials a01 to a06"

@@ -27,14 +27,16 @@ in each, their commits and runs and how to rebuild them are in
 
 **Release 2.0** is in work. It rebuilds the slice's arithmetic to recover
 area and power with its function unchanged (the specification, Slice
-arithmetic and registers, and the release 2.0 part of Sizes), and the
-block is to be rebuilt around the smaller slice. The plan has had its
-design review (cases A1 to A5 and B1 to B9 in the Design review). The new
-slice RTL passes the testbench, the slice's coverage (100% of lines and
-branches) and its mutants (29 of 30, control 19 of 20), and its placement
-trials are in the record "Slice area recovery, trials a01 to a06". Its
-targets, a slice outline of at most 9,660 um2 and a full-load power of at
-most 30.85 mW, are not yet measured on a routed slice.
+arithmetic and registers, and the release 2.0 part of Sizes): each sum of
+products is one carry-save tree cut at its narrowest point, 912 of the
+slice's 4,548 flops go, and the taps and snapshots are clock-gated. The
+plan had two rounds of design review (cases A1 to C17 in the Design
+review). The new slice RTL passes the testbench, 100% line and branch
+coverage and both levels' mutant bars (record "Slice area recovery, trials
+a01 to a06"). In trial a06 the routed slice alone passed every sign-off
+check but the record (which holds release 1.2's figures) at 149.0 by 63.7
+um, 9,493 um2, and 30.10 mW at TT, against the release's targets of 9,660
+um2 and 30.85 mW. The top has not yet been built around it.
 
 The figures below are those of release 1.2, run r22, unless another run is named.
 r22's slice is r21's byte for byte, so figures of the slice alone hold for both releases.
