@@ -758,7 +758,7 @@ against 11% and 1% in release 1.2, so the slice is built at 66%. With the
 clock gates the routed slice of trial a06 met both targets, at 9,493 um2
 and 30.10 mW (83% and 88% of release 1.2's), with a drop of 0.29% on each
 rail. The trials are in the record "Slice area recovery, trials a01 to
-a06".
+a07".
 
 The prefix adders stay Kogge-Stone, because the default tree saves under 1%
 of the slice's area at this delay target (1% at a01), which ABC sets more

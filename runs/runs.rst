@@ -95,13 +95,14 @@ slice's core or the top's die.
    v9, slice, 368a8f3, "signoff run --release on r22's build; SIGNOFF PASS (28)", +31.4, 0, +5.1 (FF), 0, 0, "47,518", "10,873", "Clean run r22 and release 1.2"
    v10, top, 368a8f3, "signoff run signoff/walnut_rx_eco.toml --release on r22's build; SIGNOFF PASS (32)", +20.4, 0, +3.3 (FF), 0, 0, "13,777", "67,791", "Clean run r22 and release 1.2"
    h05, "top, slice", 368a8f3, "make handoff, model-ports, view-hold, clock-regions, worst-paths with TOP_DESIGN=walnut_rx_eco, and loop-freq-paths, on r22's build; 40 of 40 port groups within +2.4 and -3.3 ps of flat; no hold violation hidden or added by the views; all equal to h04's", --, --, --, --, --, --, --, "Clean run r22 and release 1.2"
-   a01, slice, 7f024e7, "trial: one adder tree and adder per sum; placement, stopped there", -150.7, "-23,635", --, --, --, "42,751", "9,505", "Slice area recovery, trials a01 to a06"
-   a02, slice, 8086352, "trial: carry-save cuts; global route", +9.0, 0, --, 0, --, "42,852", "9,617", "Slice area recovery, trials a01 to a06"
-   a03, slice, "8086352, utilization 66%", "trial: a02 at 66% utilization; global route", -1.0, -1.0, --, 0, --, "42,852", "9,035", "Slice area recovery, trials a01 to a06"
-   a04, slice, 26ad0d5, "trial: gradient over stages 12 and 13; global route", +17.0, 0, --, 0, --, "43,042", "9,731", "Slice area recovery, trials a01 to a06"
-   s10, slice, 5e63e5e, "sign-off: lock, design, bench, coverage, mutants on the new slice RTL; 100% lines and branches, 50 of 50 mutants caught (29 of 30, 19 of 20 by the top's bench)", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a06"
-   s10, top, 5e63e5e, "sign-off: lock, design, bench, coverage, mutants; 47 of 50 caught, one new survivor in a rotator Booth digit", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a06"
-   a05, slice, "5e63e5e, utilization 66%", "trial: a04 at 66%; final, GDS; sign-off fails ir (VDD 0.54%) and record; 9,598 um2, 31.39 mW", +25.6, 0, +5.1 (FF), 0, 0, "43,042", "9,141", "Slice area recovery, trials a01 to a06"
-   s11, slice, 2391407, "sign-off: lock, design, bench, coverage, mutants with the clock gates; 100% lines and branches; one survivor (control)", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a06"
-   s11, top, 2391407, "sign-off: lock, design, bench, coverage, mutants with the clock gates; four survivors, two new", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a06"
-   a06, slice, 4cdf869, "trial: clock gates on the held registers, centred straps, 66%; final, GDS; sign-off fails only record (figures of release 1.2); 9,493 um2, 30.10 mW", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "Slice area recovery, trials a01 to a06"
+   a01, slice, 7f024e7, "trial: one adder tree and adder per sum; placement, stopped there", -150.7, "-23,635", --, --, --, "42,751", "9,505", "Slice area recovery, trials a01 to a07"
+   a02, slice, 8086352, "trial: carry-save cuts; global route", +9.0, 0, --, 0, --, "42,852", "9,617", "Slice area recovery, trials a01 to a07"
+   a03, slice, "8086352, utilization 66%", "trial: a02 at 66% utilization; global route", -1.0, -1.0, --, 0, --, "42,852", "9,035", "Slice area recovery, trials a01 to a07"
+   a04, slice, 26ad0d5, "trial: gradient over stages 12 and 13; global route", +17.0, 0, --, 0, --, "43,042", "9,731", "Slice area recovery, trials a01 to a07"
+   s10, slice, 5e63e5e, "sign-off: lock, design, bench, coverage, mutants on the new slice RTL; 100% lines and branches, 50 of 50 mutants caught (29 of 30, 19 of 20 by the top's bench)", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a07"
+   s10, top, 5e63e5e, "sign-off: lock, design, bench, coverage, mutants; 47 of 50 caught, one new survivor in a rotator Booth digit", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a07"
+   a05, slice, "5e63e5e, utilization 66%", "trial: a04 at 66%; final, GDS; sign-off fails ir (VDD 0.54%) and record; 9,598 um2, 31.39 mW", +25.6, 0, +5.1 (FF), 0, 0, "43,042", "9,141", "Slice area recovery, trials a01 to a07"
+   s11, slice, 2391407, "sign-off: lock, design, bench, coverage, mutants with the clock gates; 100% lines and branches; one survivor (control)", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a07"
+   s11, top, 2391407, "sign-off: lock, design, bench, coverage, mutants with the clock gates; four survivors, two new", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a07"
+   a06, slice, 4cdf869, "trial: clock gates on the held registers, centred straps, 66%; final, GDS; sign-off fails only record (figures of release 1.2); 9,493 um2, 30.10 mW", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "Slice area recovery, trials a01 to a07"
+   a07, top, 070bdff, "trial: place-top around a06's slice views; check-top passes; die 196.8 x 295.1 um", +12.5, 0, --, --, --, "13,695", "58,071", "Slice area recovery, trials a01 to a07"

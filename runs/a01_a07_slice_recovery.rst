@@ -1,4 +1,4 @@
-Slice area recovery, trials a01 to a06
+Slice area recovery, trials a01 to a07
 ======================================
 
 Release 2.0 recovers area and power in walnut_slice without changing what
@@ -7,10 +7,10 @@ slice gives every Booth product its own carry-propagate adder and registers
 the products and their partial sums. The plan sums all products of an output
 in one adder tree with one carry-propagate adder and moves the pipeline
 registers to narrower points, with every path keeping its count of
-registers. These six trials ran the slice flow at 8 threads from an empty
+registers. Trials a01 to a06 ran the slice flow at 8 threads from an empty
 slice folder, a01 to placement, a02 to a04 to global routing and a05 and
 a06 to GDS and sign-off, and were judged against release 1.2's clean run
-r22 at the same stages. Each trial's figures
+r22 at the same stages. a07 placed the top around a06's slice. Each trial's figures
 come from the flow's reports (``reports/placed.txt`` and
 ``reports/global_route.txt``) and from an OpenSTA session on the saved
 databases that took the worst setup slack of each stage's endpoints.
@@ -168,6 +168,19 @@ overwritten before any commit. The testbench is locked for release 2.0, so
 no test was added; the bars still pass (96.7% of all, 90% of control by
 the top's bench alone).
 
+a07: the top placed around a06's slice
+---------------------------------------
+
+Commit 070bdff, ``make place-top`` only, against a06's placed slice views.
+The top's scripts laid it out again around the smaller slice with no
+change: the die is 196.8 by 295.1 um (58,071 um2, 86% of release 1.2's
+67,791 um2), the channels 10.008 um, and ``make check-top`` passes (479
+pins on their sides, 21 kit cells and macros kept, the top's chains of 705
+flops). The top's netlist is release 1.2's byte for byte, and setup after
+placement is +12.5 ps at SS (-63.0 ps before repair) with 15,515 placed
+cells. Not run: the clock tree, routing, the bumps of the smaller die, the
+ECO and sign-off (``runs/a07_walnut_rx_placed.png``).
+
 What was kept
 -------------
 
@@ -178,9 +191,9 @@ of 30.85 mW) with every sign-off check but the record passing. The
 single-cycle trees of a01 and the stage-13 tree of a02 were dropped for
 their depth. The record check fails on every trial because
 ``runs/signoff.csv`` holds release 1.2's figures until a clean run records
-release 2.0's. Not run: the top around the new slice, the functional ECO
-on it, the own checks and the hand-off, which follow in the trial build of
-both levels.
+release 2.0's. Not run beyond a07's placement: the top around the new
+slice, the functional ECO on it, the own checks and the hand-off, which
+follow in the trial build of both levels.
 
 Figures
 -------

@@ -33,10 +33,12 @@ slice's 4,548 flops go, and the taps and snapshots are clock-gated. The
 plan had two rounds of design review (cases A1 to C17 in the Design
 review). The new slice RTL passes the testbench, 100% line and branch
 coverage and both levels' mutant bars (record "Slice area recovery, trials
-a01 to a06"). In trial a06 the routed slice alone passed every sign-off
+a01 to a07"). In trial a06 the routed slice alone passed every sign-off
 check but the record (which holds release 1.2's figures) at 149.0 by 63.7
 um, 9,493 um2, and 30.10 mW at TT, against the release's targets of 9,660
-um2 and 30.85 mW. The top has not yet been built around it.
+um2 and 30.85 mW. Placed around it (trial a07), the top's die shrinks to
+196.8 by 295.1 um with every floorplan check passing; the top has not yet
+been routed around it.
 
 The figures below are those of release 1.2, run r22, unless another run is named.
 r22's slice is r21's byte for byte, so figures of the slice alone hold for both releases.
@@ -77,9 +79,10 @@ outcomes), the Design review of the plan, and the Integration notes.
 
 Release 2.0, in work:
 
-- The top has not been built around the new slice yet. Its floorplan,
-  bumps, power grid and clock trunks are to be laid out again by their
-  scripts, the hold margins measured again and the functional ECO run on
+- The top has been placed around the new slice (trial a07), whose
+  floorplan scripts laid it out again with no change, but not yet routed.
+  The bump list of `signoff/walnut_rx.toml` still holds release 1.2's die,
+  the hold margins are to be measured again and the functional ECO run on
   the new base (design review, cases A1 to A3), so `make signoff` at the
   current commit has not been run.
 - Four new mutant survivors, with the testbench locked as release 1.2 has
