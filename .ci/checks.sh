@@ -41,6 +41,10 @@ record flow-slice $?
 make synth-top > "$logs/flow-top-synth.log" 2>&1
 record flow-top-synth $?
 
+# Formal equivalence of the slice and its rewritten units with release 1.2
+make equivalence > "$logs/equivalence.log" 2>&1
+record equivalence $?
+
 # Constraints and taps before routing
 signoff run signoff/walnut_slice.toml --early build/walnut_slice/global_place.odb -j 4 \
     --out build/signoff/ci-early-walnut_slice > "$logs/early-walnut_slice.log" 2>&1

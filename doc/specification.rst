@@ -465,14 +465,24 @@ replace. Every output that they reach is masked by ``v`` or, for
 ``cap_data``, written only for qualified words.
 
 Each rewritten unit is proved equal to its release 1.2 version, both in one
-miter with the same inputs. Release 1.2's sources for the proofs are copies
-generated from its commit, with their modules renamed. A unit without held
-state starts from any state, and its outputs must agree from the edge at
-which its pipeline has filled (the third for the FFE, the second for the
-rotator and the fourth for the gradient). The slice as a whole starts both
-versions from the same reset, since its unmatched pipeline registers would
-otherwise feed different values into matched accumulators, and the outputs
-must agree once every pipeline has filled.
+miter with the same inputs (``make equivalence``). Release 1.2's sources for
+the proofs are copies generated from its commit, with their modules
+renamed. Adder trees compared whole defeat the solvers, so the proofs are
+split. Lemma runs show that every Booth parameter set in use adds up to the
+signed product, and that each level of a carry-save tree keeps the total of
+its words. The unit proofs then replace both by models that return any
+split of the right total. A unit without held state starts from any state,
+and its outputs must agree at the edge at which its pipeline has filled
+(the third for the FFE, the second for the rotator and the fourth for the
+gradient), which covers every later edge because the start is free. The
+slice as a whole starts both versions from the same reset with
+``test_mode`` low, since its unmatched pipeline registers would otherwise
+feed different values into matched accumulators. The three units are cut
+out of it and tied by what their own proofs show, and the taps,
+accumulators, snapshots, delay lines and outputs must agree from the edge
+by which each has filled. That the tree lemmas' level steps chain down to
+two words is argued, not run, and ``test_mode`` high, in which the clock
+gates load every cycle, is not proved.
 
 Clocks
 ------

@@ -32,8 +32,10 @@ products is one carry-save tree cut at its narrowest point, 912 of the
 slice's 4,548 flops go, and the taps and snapshots are clock-gated. The
 plan had two rounds of design review (cases A1 to C17 in the Design
 review). The new slice RTL passes the testbench, 100% line and branch
-coverage and both levels' mutant bars (record "Slice area recovery, trials
-a01 to a07"). In trial a06 the routed slice alone passed every sign-off
+coverage and both levels' mutant bars, and `make equivalence` proves the
+slice and its rewritten units equal to release 1.2's (19 proofs, 10
+variants that must fail; record "Slice area recovery, trials a01 to
+a07"). In trial a06 the routed slice alone passed every sign-off
 check but the record (which holds release 1.2's figures) at 149.0 by 63.7
 um, 9,493 um2, and 30.10 mW at TT, against the release's targets of 9,660
 um2 and 30.85 mW. Placed around it (trial a07), the top's die shrinks to
@@ -85,6 +87,13 @@ Release 2.0, in work:
   the hold margins are to be measured again and the functional ECO run on
   the new base (design review, cases A1 to A3), so `make signoff` at the
   current commit has not been run.
+- The equivalence proofs are compositional: the slice's proof cuts out
+  the FFE, rotator and gradient and ties them by what their own proofs
+  show, the unit proofs assert at the edge at which the pipeline has
+  filled from a free start, and the tree lemmas' chaining of level steps
+  is argued, not run. The slice is proved with `test_mode` low only; in
+  test mode the new clock gates load the taps and snapshots every cycle,
+  where release 1.2 held them.
 - Four new mutant survivors, with the testbench locked as release 1.2 has
   it: at the top, a stuck bit in a rotator Booth digit that only inputs
   with |y| of at least 128 reach (26), and shadow tap 1's gate opening in
@@ -166,8 +175,9 @@ Release 2.0, in work:
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command of
-this machine), Yosys with read_slang, OpenROAD with OpenSTA, Verilator,
-Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
+this machine), Yosys with read_slang, SymbiYosys with Yices, OpenROAD with
+OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the
+ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. Sign-off is `signoff run
 signoff/walnut_slice.toml`, then `signoff run signoff/walnut_rx_eco.toml` for
 release 1.2's top (`signoff/walnut_rx.toml` for release 1.1's); only SIGNOFF
@@ -181,12 +191,14 @@ make ci
 
 `.ci/run` installs what is missing and calls it. It runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, a four-state reset check
-of the control outputs in Icarus (`tests/xcheck/run.sh`), the slice flow
+of the control outputs in Icarus (`tests/xcheck/run.sh`), the formal
+equivalence of the slice with release 1.2 (`make equivalence`), the slice flow
 through global placement with its design and floorplan checks, the top's
 synthesis, `signoff run --early` on each level, and the lock, design and
 bench checks of the ECO's configuration on the patched copy of the sources
-(`make eco-source`), and closes with a line `N passed, N failed`. It takes
-about 10 minutes on 15 cores (9 min 56 s at commit bfc730a).
+(`make eco-source`), and closes with a line `N passed, N failed`. It took
+16 min 20 s on 15 cores at commit 070bdff, before the proofs joined it,
+which take about 3 minutes.
 
 ## Building and sign-off
 
