@@ -181,6 +181,17 @@ placement is +12.5 ps at SS (-63.0 ps before repair) with 15,515 placed
 cells. Not run: the clock tree, routing, the bumps of the smaller die, the
 ECO and sign-off (``runs/a07_walnut_rx_placed.png``).
 
+Equivalence
+-----------
+
+``make equivalence`` (run f03 at commit 82c008c) proves the slice and its
+three rewritten units equal to release 1.2's, as the specification's Slice
+arithmetic and registers describes: 19 proofs pass and the 10 variants with
+a rounding constant, a negation, a carry shift, a window bit or the
+snapshot left out fail, in 2 min 53 s with four runs at once. Whole miters
+did not finish: one FFE output component ran out of 20 minutes on z3,
+Yices and PDR, and a carry-save tree against a plain sum out of 10.
+
 What was kept
 -------------
 

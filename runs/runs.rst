@@ -106,3 +106,4 @@ slice's core or the top's die.
    s11, top, 2391407, "sign-off: lock, design, bench, coverage, mutants with the clock gates; four survivors, two new", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a07"
    a06, slice, 4cdf869, "trial: clock gates on the held registers, centred straps, 66%; final, GDS; sign-off fails only record (figures of release 1.2); 9,493 um2, 30.10 mW", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "Slice area recovery, trials a01 to a07"
    a07, top, 070bdff, "trial: place-top around a06's slice views; check-top passes; die 196.8 x 295.1 um", +12.5, 0, --, --, --, "13,695", "58,071", "Slice area recovery, trials a01 to a07"
+   f03, slice, 82c008c, "make equivalence: 19 proofs PASS (Booth and tree lemmas, FFE, rotator, gradient, slice from reset), 10 sanity variants FAIL as they must; 2 min 53 s", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a07"

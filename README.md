@@ -170,7 +170,9 @@ Release 2.0, in work:
   (`flow/func_eco_route.tcl`, `flow/func_eco_repair.tcl`) repeat the
   wire-removal steps of the electrical ECO's `flow/eco_route.tcl`, which is
   left as release 1.1 built it, and the picture scripts repeat the KLayout
-  reader settings.
+  reader settings. The equivalence miters repeat the slice's port lists
+  for both versions, and `tests/equivalence/release_1_2/` holds generated
+  copies of release 1.2's slice sources (`tests/equivalence/reference.sh`).
 
 ## Tools
 
