@@ -198,9 +198,8 @@ equivalence of the slice with release 1.2 (`make equivalence`), the slice flow
 through global placement with its design and floorplan checks, the top's
 synthesis, `signoff run --early` on each level, and the lock, design and
 bench checks of the ECO's configuration on the patched copy of the sources
-(`make eco-source`), and closes with a line `N passed, N failed`. It took
-16 min 20 s on 15 cores at commit 070bdff, before the proofs joined it,
-which take about 3 minutes.
+(`make eco-source`), and closes with a line `N passed, N failed`. It takes
+about 15 minutes on 15 cores (15 min 15 s at commit 82c008c).
 
 ## Building and sign-off
 
