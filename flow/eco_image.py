@@ -1,6 +1,7 @@
 # Layout picture of the ECO'd top with the patch's cells marked
 # (klayout -zz -r flow/eco_image.py -rd layout=... -rd lefs=... -rd prefix=... -rd image=...
-# [-rd window="x1 y1 x2 y2"], in um)
+# [-rd window="x1 y1 x2 y2"] in um, or [-rd around=MARGIN]: the patch's cells
+# and MARGIN um around them, widened to the image's shape)
 
 import re
 
@@ -31,6 +32,7 @@ units = 1000.0
 placed = re.compile(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 marks = layout_object.layer(pya.LayerInfo(1000, 0, "PATCH"))
 count = 0
+patch_box = pya.DBox()
 with open(layout) as handle:
     for line in handle:
         if line.startswith("UNITS DISTANCE MICRONS"):
@@ -40,6 +42,7 @@ with open(layout) as handle:
             x = int(match.group(2)) / units
             y = int(match.group(3)) / units
             top.shapes(marks).insert(pya.DBox(x - 1.2, y - 1.2, x + 1.2, y + 1.2))
+            patch_box += pya.DPoint(x, y)
             count += 1
 if count == 0:
     raise RuntimeError("no cell named %s* in %s" % (prefix, layout))
@@ -66,6 +69,15 @@ view.max_hier()
 if "window" in globals() and window:
     x1, y1, x2, y2 = (float(value) for value in window.split())
     view.zoom_box(pya.DBox(x1, y1, x2, y2))
+elif "around" in globals() and around:
+    box = patch_box.enlarged(float(around), float(around))
+    shape = float(width) / float(height)
+    if box.width() < box.height() * shape:
+        box = box.enlarged((box.height() * shape - box.width()) / 2.0, 0.0)
+    else:
+        box = box.enlarged(0.0, (box.width() / shape - box.height()) / 2.0)
+    print("window %.1f %.1f %.1f %.1f" % (box.left, box.bottom, box.right, box.top))
+    view.zoom_box(box)
 else:
     view.zoom_fit()
 view.save_image(image, int(width), int(height))

@@ -100,8 +100,8 @@ FINAL_LEFS_walnut_rx_eco := $(FINAL_LEFS_walnut_rx)
 WIDTH_walnut_rx_eco := $(WIDTH_walnut_rx)
 HEIGHT_walnut_rx_eco := $(HEIGHT_walnut_rx)
 
-# The ECO'd top with the patch's cells marked, whole and around the east
-# strip's patch
+# The ECO'd top with the patch's cells marked, whole and within 20 um of the
+# patch
 eco-images: $(ECO_TOP)/images/patch.png $(ECO_TOP)/images/patch_detail.png
 
 $(ECO_TOP)/images/patch.png: $(ECO_TOP)/final.odb flow/eco_image.py
@@ -116,7 +116,7 @@ $(ECO_TOP)/images/patch_detail.png: $(ECO_TOP)/final.odb flow/eco_image.py
 	$(KLAYOUT) -r flow/eco_image.py -rd layout=$(ECO_TOP)/final.def -rd "lefs=$(KIT_LEF)/asap7_tech_1x_201209.lef \
 		$(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 		$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(FINAL_LEFS_walnut_rx)" -rd prefix=loop_freq_ \
-		-rd "window=150 225 212.6 318.9" -rd image=$@ -rd width=700 -rd height=1050
+		-rd around=20 -rd image=$@ -rd width=700 -rd height=1050
 
 # Slack and clock skew of the LOOP_FREQ read path on the ECO'd top, one
 # corner a session
