@@ -123,6 +123,10 @@ set setup_margin 15
 # capture clocks. The flow keeps hold_margin on every path and
 # slice_hold_margin after global routing on paths from the slices, and the
 # electrical ECO repairs what is left on the extracted wires.
+# Release 2.0's smaller top was measured again (trial a08, around the new
+# slice): on the endpoints with hold buffers the loss was 4.2 ps at the 95th
+# percentile and 12.3 ps at most, and on paths from the slices 1.3 ps and
+# 2.7 ps, so both margins stand.
 set hold_margin 5
 # The resizer's default cap on hold buffers (20% of the instances) stopped
 # the repair after global routing of run r10 with hold misses of 18.6 ps at
