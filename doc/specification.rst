@@ -778,7 +778,12 @@ than fixed full adders with their inverted outputs.
 
 The top is floorplanned again around the smaller slice by the same rules
 (Floorplan), so its die shrinks as well, and its bumps, power grid and clock
-trunks are laid out again by the same scripts.
+trunks are laid out again by the same scripts. Around a06's slice the die is
+196.8 by 295.1 um (58,071 um2, 86% of release 1.2's 67,791 um2) with
+channels of 10.008 um (trial a07). The bump grid then has 12 rows instead
+of 13, so 24 VDD and 24 VSS bumps against release 1.2's 28 and 24, and the
+lists in the sign-off configurations are generated again from the new grid
+(trial a08 built both levels with them).
 
 The outline and power targets are the release's own and are not among
 the sign-off limits. They are read from sign-off's ``die_area_um2`` and
@@ -884,3 +889,12 @@ power layers unchanged, and every target of release 1.1 met on the ECO'd
 database. Its sign-off configuration, ``signoff/walnut_rx_eco.toml``, holds
 the same limits and a ``[frozen]`` table whose start is the top's final
 database of the same build.
+
+Release 2.0 applies the same patch to the top built around the new slice.
+``flow/func_eco.tcl`` finds every start cell and net by its name in the new
+database, reads the one-hot state codes again from both syntheses' logs, and
+places each patch cell beside the start cell that it serves, so nothing in
+it depends on coordinates; the detail picture of the patch is framed on the
+patch's own cells. The top's netlist and the patched one are release 1.2's
+byte for byte. The start is release 2.0's top before the ECO, and the net
+budget is 2% of its 20,672 signal nets, 413 (trial a08).

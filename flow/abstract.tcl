@@ -37,8 +37,57 @@ if {$stage eq "placed"} {
     puts -nonewline $out $text
     close $out
 }
+# write_abstract_lef bloats each occupied layer's obstruction to the
+# bounding box of the level's cells and pins, not to its outline, which left
+# strips of 0.6 to 0.8 um free on M1 to M5 along the slice's south and north
+# edges. The slice's router runs wires there, and in trial a08 the top routed
+# a net of its own through such a strip onto one of them: an M2 short that
+# only sign-off's lvs check saw. Every metal layer in the obstructions
+# therefore covers the whole outline.
+proc cover_outline {lef_file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set outline [format "     RECT  %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] \
+        [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    set in [open $lef_file]
+    set lines [split [read $in] "\n"]
+    close $in
+    set out_lines {}
+    set in_obs 0
+    set metal 0
+    set covered {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+            set metal 0
+        } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set metal [regexp {^M[0-9]+$} $layer]
+            lappend out_lines $line
+            if {$metal} {
+                lappend out_lines $outline
+                lappend covered $layer
+            }
+            continue
+        } elseif {$in_obs && $metal && [regexp {^\s*RECT\s} $line]} {
+            continue
+        }
+        lappend out_lines $line
+    }
+    if {![llength $covered]} {
+        error "no metal obstruction in $lef_file"
+    }
+    set out [open $lef_file w]
+    puts -nonewline $out [join $out_lines "\n"]
+    close $out
+    puts "Obstructions of $lef_file cover the outline on [join $covered {, }]"
+}
+
 if {$mode eq "func" && $corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$top_module.lef
+    cover_outline $view_dir/$top_module.lef
 }
 
 # The top balances its own branches to the slices' registers, so it needs
