@@ -526,3 +526,33 @@ review's cases.
      - Given (five gates, 408 bits), with the timing at TAPS = 3 stated as
        not closed.
      - Verilator lint at TAPS = 3, run by hand
+
+Found by the trial build
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial a08 built both levels around the new slice with the ECO, and its
+sign-off of ``walnut_rx_eco`` found one fault that no review had named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The slice's abstract obstructs M1 to M5 only over the bounding box
+       of its cells and pins, which stops 0.6 to 0.8 um short of its south
+       and north edges. The slice's router runs wires in those strips, and
+       the top's router, which reads the abstract, ran its own wires there
+       too: in a08 an M2 wire of the top touched slice 3's ``grad_data[42]``
+       near the slice's south edge. Release 1.2's abstracts had the same
+       strips and no wire of the top happened to fall on one.
+     - serious
+     - Every metal layer of the abstract's obstructions covers the slice's
+       whole outline (``flow/abstract.tcl``), in the placed views that the
+       top is floorplanned and routed with and in the final ones.
+     - sign-off ``lvs`` of ``walnut_rx_eco`` (failed on a08: one short,
+       ``grad_data[618]`` to a repeater net of the top); the clean run

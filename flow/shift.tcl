@@ -38,10 +38,34 @@ puts "Shift mode at $stage: [corner_slacks]"
 # every cell it could on those paths.
 if {$stage eq "cts"} {
     set scan_ends [get_pins -quiet -hierarchical */SI]
+    set slice_scan_ends {}
     if {[info exists slice_master]} {
         foreach inst [get_cells -quiet -filter "ref_name == $slice_master" *] {
-            set scan_ends [concat $scan_ends [get_pins -quiet [get_full_name $inst]/$scan_in_port*]]
+            set slice_scan_ends [concat $slice_scan_ends [get_pins -quiet [get_full_name $inst]/$scan_in_port*]]
         }
+        set scan_ends [concat $scan_ends $slice_scan_ends]
+    }
+
+    # The slices' scan inputs first, to their own margin (see the level's
+    # settings), with every other endpoint set aside
+    if {[info exists slice_scan_hold_margin] && [llength $slice_scan_ends]} {
+        set slice_scan_names {}
+        foreach pin $slice_scan_ends {
+            dict set slice_scan_names [get_full_name $pin] 1
+        }
+        set rest {}
+        foreach pin [all_registers -data_pins] {
+            if {![dict exists $slice_scan_names [get_full_name $pin]]} {
+                lappend rest $pin
+            }
+        }
+        set_false_path -hold -to $rest
+        set_false_path -hold -to [get_ports -filter "direction == output" *]
+        puts "Slice scan inputs: [llength $slice_scan_ends] pins repaired to $slice_scan_hold_margin ps,\
+            [llength $rest] other register pins set aside"
+        repair_timing -hold -hold_margin $slice_scan_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+        unset_path_exceptions -hold -to $rest
+        unset_path_exceptions -hold -to [get_ports -filter "direction == output" *]
     }
     set input_ends 0
     if {[info exists shift_mean_inputs]} {
