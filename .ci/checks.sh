@@ -33,6 +33,10 @@ slice_job=$!
 bash tests/xcheck/run.sh > "$logs/xcheck.log" 2>&1
 record xcheck $?
 
+# The clock path rule of the own clock checks, on good and bad made-up paths
+tclsh targets/clock_paths_test.tcl > "$logs/clock-path-rule.log" 2>&1
+record clock-path-rule $?
+
 # Slice through global placement, with its design and floorplan checks
 make ci-flow > "$logs/flow-slice.log" 2>&1
 record flow-slice $?

@@ -530,8 +530,9 @@ review's cases.
 Found by the trial build
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Trial a08 built both levels around the new slice with the ECO, and its
-sign-off of ``walnut_rx_eco`` found one fault that no review had named.
+Trial a08 built both levels around the new slice with the ECO. Its
+sign-off of ``walnut_rx_eco`` and its own checks found three faults that no
+review had named.
 
 .. list-table::
    :header-rows: 1
@@ -556,3 +557,31 @@ sign-off of ``walnut_rx_eco`` found one fault that no review had named.
        top is floorplanned and routed with and in the final ones.
      - sign-off ``lvs`` of ``walnut_rx_eco`` (failed on a08: one short,
        ``grad_data[618]`` to a repeater net of the top); the clean run
+   * - D2
+     - In the shift mode every input port counts from the register nearest
+       the mean clock arrival. Flat timing picks it among all registers,
+       the slices' included, and the top's timing with the slices' views
+       among the top's own, and with the slices' new clock trees the two
+       stood 8.6 ps apart at FF. The top repaired the slices' scan inputs
+       to 5 ps through the views, and flat timing read scan_in[6] into
+       slice 0 at -6.9 ps where sign-off read +3.7 ps.
+     - serious
+     - The top's shift session after the tree repairs the slices' scan
+       inputs to 15 ps of hold first (``slice_scan_hold_margin``); the
+       scan inputs have nearly the whole 10 ns period of setup.
+     - own check ``flat_timing`` (``flat_hold_shift_FF``, failed on a08);
+       the clean run
+   * - D3
+     - The own clock checks required every register's clock path to pass
+       one clock mux and at most one gate, and took a register's region
+       from the gate on its path. The slice's own gates of its held
+       registers (the specification, Slice arithmetic and registers) put
+       2,816 registers behind two gates and broke every slice's region.
+     - minor
+     - A path may pass one of the top's gates and, inside a slice, one of
+       the slice's; regions follow the top's gates alone
+       (``targets/clock_paths.tcl``). ``targets/clock_paths_test.tcl``
+       tries the rule on four good and seven bad made-up paths in CI.
+     - own check ``clock_targets`` (``clock_paths`` and ``slice_gates``,
+       failed on a08 and passed on its layouts with the rule corrected);
+       the clean run

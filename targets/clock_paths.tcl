@@ -57,32 +57,62 @@ proc cell_kind {instance} {
 
 # Region of each register, from the gate on its clock path
 # A path must run from the clock's port through one clock mux and then at
-# most one gate. Gates are named u_gate_<region> in the RTL.
+# most one of the top's gates, named u_gate_<region> in the RTL. Inside a
+# slice it may pass one more gate: the slice's own gate of its held
+# registers (the specification, Slice arithmetic and registers). Instances
+# inside a slice are those named u_slice<n>/... in the flat netlists.
+proc in_slice {name} {
+    return [regexp {^u_slice[0-9]+/} $name]
+}
+
 proc path_fault {path port} {
-    set kinds [lmap instance [lrange $path 1 end] {cell_kind $instance}]
-    set others [llength [lsearch -all $kinds logic]]
-    set gates [llength [lsearch -all $kinds gate]]
-    if {[lindex $path 0] ne $port} {
-        return "starts at [lindex $path 0]"
+    set instances [lrange $path 1 end]
+    return [path_kinds_fault [lindex $path 0] $port [lmap instance $instances {get_full_name $instance}] \
+        [lmap instance $instances {cell_kind $instance}]]
+}
+
+# The rule on names and kinds alone (buffer, gate or logic, from the port
+# on), so that targets/clock_paths_test.tcl can try it on made-up paths
+proc path_kinds_fault {start port names kinds} {
+    if {$start ne $port} {
+        return "starts at $start"
     }
+    set others [llength [lsearch -all $kinds logic]]
     if {$others != 1} {
         return "$others cells other than buffers and gates"
     }
-    if {$gates > 1} {
-        return "$gates gates"
+    set mux [lsearch $kinds logic]
+    set top_gates 0
+    set slice_gates 0
+    foreach name $names kind $kinds index [lsearch -all $kinds *] {
+        if {$kind ne "gate"} {
+            continue
+        }
+        if {$index < $mux} {
+            return "gate ahead of the mux"
+        }
+        if {[in_slice $name]} {
+            incr slice_gates
+        } else {
+            incr top_gates
+        }
     }
-    if {$gates && [lsearch $kinds gate] < [lsearch $kinds logic]} {
-        return "gate ahead of the mux"
+    if {$top_gates > 1} {
+        return "$top_gates gates"
+    }
+    if {$slice_gates > 1} {
+        return "$slice_gates gates inside the slice"
     }
     return ""
 }
 
-# Region of a register whose clock path passed path_fault: the gate on it
-# (named u_gate_<region> in the RTL), or always_on where there is none
+# Region of a register whose clock path passed path_fault: the top's gate on
+# it (named u_gate_<region> in the RTL), or always_on where there is none; a
+# slice's own gates do not make regions
 proc path_region {path} {
     set region always_on
     foreach instance [lrange $path 1 end] {
-        if {[cell_kind $instance] eq "gate"} {
+        if {[cell_kind $instance] eq "gate" && ![in_slice [get_full_name $instance]]} {
             set gate [get_full_name $instance]
             if {![regexp {(?:^|/)u_gate_([^./]+)} $gate -> region]} {
                 set region $gate

@@ -2,7 +2,7 @@
 # corner a session, slices included (flat timing of the final netlists)
 #
 # A report for the integration notes, not a check: the targets are judged by
-# targets/clock_targets.tcl at SS. Regions follow the clock gate on each
+# targets/clock_targets.tcl at SS. Regions follow the top's clock gate on each
 # register's clock path (u_gate_<region>); registers with no gate are
 # always-on, and in the shift mode, where scan_clk clocks every register
 # through both clock muxes, those behind the cfg_clk mux are listed as
@@ -49,7 +49,7 @@ if {[catch {
         }
     }
     if {[llength $faults]} {
-        error "[llength $faults] register clock paths not through one mux and at most one gate, first [lindex $faults 0]"
+        error "[llength $faults] register clock paths not through one mux and at most one of the top's gates and one of a slice's, first [lindex $faults 0]"
     }
     if {![dict size $table]} {
         error "no register clock pin found"
