@@ -32,6 +32,29 @@ puts [corner_slacks]
 # Repair
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin -verbose
+# The data inputs' endpoints first, to their own margin (see the level's
+# settings), with every other endpoint set aside
+if {[info exists input_hold_margin]} {
+    set inputs [get_ports -filter "direction == input" $input_hold_ports]
+    set input_ends {}
+    foreach path [find_timing_paths -from $inputs -path_delay min -slack_max $input_hold_margin \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        dict set input_ends [get_full_name [get_property $path endpoint]] 1
+    }
+    set rest {}
+    foreach pin [all_registers -data_pins] {
+        if {![dict exists $input_ends [get_full_name $pin]]} {
+            lappend rest $pin
+        }
+    }
+    set_false_path -hold -to $rest
+    set_false_path -hold -to [get_ports -filter "direction == output" *]
+    puts "Data input endpoints: [dict size $input_ends] under $input_hold_margin ps of hold,\
+        [llength $rest] other register pins set aside"
+    repair_timing -hold -hold_margin $input_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+    unset_path_exceptions -hold -to $rest
+    unset_path_exceptions -hold -to [get_ports -filter "direction == output" *]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement
 check_placement -verbose

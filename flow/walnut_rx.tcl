@@ -128,6 +128,15 @@ set setup_margin 15
 # percentile and 12.3 ps at most, and on paths from the slices 1.3 ps and
 # 2.7 ps, so both margins stand.
 set hold_margin 5
+# The data inputs of dsp_clk are repaired first, after the tree, to this
+# hold margin (ps). Their budgets count from the register nearest the mean
+# clock arrival, which flat timing picks among all registers, the slices'
+# included, and the top's own timing among the top's: the two stood 6.7 ps
+# apart at FF in the functional mode in r20, and flat timing read
+# ovl_south_data[21] into smp_data[21]_reg at +1.0 ps in trial a08, where the
+# repair had aimed at 5 ps through the slices' views.
+set input_hold_margin 15
+set input_hold_ports {adc_* ovl_south_*}
 # The resizer's default cap on hold buffers (20% of the instances) stopped
 # the repair after global routing of run r10 with hold misses of 18.6 ps at
 # FF into the SRAMs' data inputs, without a message; with 60% it closed them
