@@ -41,19 +41,8 @@ if {[info exists input_hold_margin]} {
             -group_path_count 100000 -endpoint_path_count 1] {
         dict set input_ends [get_full_name [get_property $path endpoint]] 1
     }
-    set rest {}
-    foreach pin [all_registers -data_pins] {
-        if {![dict exists $input_ends [get_full_name $pin]]} {
-            lappend rest $pin
-        }
-    }
-    set_false_path -hold -to $rest
-    set_false_path -hold -to [get_ports -filter "direction == output" *]
-    puts "Data input endpoints: [dict size $input_ends] under $input_hold_margin ps of hold,\
-        [llength $rest] other register pins set aside"
-    repair_timing -hold -hold_margin $input_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-    unset_path_exceptions -hold -to $rest
-    unset_path_exceptions -hold -to [get_ports -filter "direction == output" *]
+    puts "Data input endpoints: [dict size $input_ends] under $input_hold_margin ps of hold"
+    repair_hold_at $input_ends $input_hold_margin
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement

@@ -63,6 +63,30 @@ proc save_stage {name} {
     write_db $::out_dir/$name.odb
 }
 
+# Register data pins whose full names are not in NAMES (a dict)
+proc pins_outside {names} {
+    set rest {}
+    foreach pin [all_registers -data_pins] {
+        if {![dict exists $names [get_full_name $pin]]} {
+            lappend rest $pin
+        }
+    }
+    return $rest
+}
+
+# Hold repair of some endpoints alone, those whose full names are in NAMES,
+# to MARGIN ps: every other register data pin and every output is set aside
+# meanwhile
+proc repair_hold_at {names margin} {
+    set rest [pins_outside $names]
+    set outputs [get_ports -filter "direction == output" *]
+    set_false_path -hold -to $rest
+    set_false_path -hold -to $outputs
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent -verbose
+    unset_path_exceptions -hold -to $rest
+    unset_path_exceptions -hold -to $outputs
+}
+
 proc ignore_cells {} {
     foreach pattern $::dont_use_cells {
         set_dont_use [get_lib_cells */$pattern]

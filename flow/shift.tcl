@@ -53,19 +53,8 @@ if {$stage eq "cts"} {
         foreach pin $slice_scan_ends {
             dict set slice_scan_names [get_full_name $pin] 1
         }
-        set rest {}
-        foreach pin [all_registers -data_pins] {
-            if {![dict exists $slice_scan_names [get_full_name $pin]]} {
-                lappend rest $pin
-            }
-        }
-        set_false_path -hold -to $rest
-        set_false_path -hold -to [get_ports -filter "direction == output" *]
-        puts "Slice scan inputs: [llength $slice_scan_ends] pins repaired to $slice_scan_hold_margin ps,\
-            [llength $rest] other register pins set aside"
-        repair_timing -hold -hold_margin $slice_scan_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-        unset_path_exceptions -hold -to $rest
-        unset_path_exceptions -hold -to [get_ports -filter "direction == output" *]
+        puts "Slice scan inputs: [llength $slice_scan_ends] pins repaired to $slice_scan_hold_margin ps"
+        repair_hold_at $slice_scan_names $slice_scan_hold_margin
     }
     set input_ends 0
     if {[info exists shift_mean_inputs]} {
@@ -82,12 +71,7 @@ if {$stage eq "cts"} {
     foreach pin $scan_ends {
         dict set scan_names [get_full_name $pin] 1
     }
-    set others {}
-    foreach pin [all_registers -data_pins] {
-        if {![dict exists $scan_names [get_full_name $pin]]} {
-            lappend others $pin
-        }
-    }
+    set others [pins_outside $scan_names]
     set outputs [get_ports -filter "direction == output" *]
     set other_outputs [lsearch -all -inline -not -glob [lmap port $outputs {get_full_name $port}] $scan_out_port*]
     set_false_path -hold -to $others
