@@ -564,11 +564,15 @@ review had named.
        among the top's own, and with the slices' new clock trees the two
        stood 8.6 ps apart at FF. The top repaired the slices' scan inputs
        to 5 ps through the views, and flat timing read scan_in[6] into
-       slice 0 at -6.9 ps where sign-off read +3.7 ps.
+       slice 0 at -6.9 ps where sign-off read +3.7 ps. In the functional
+       mode flat timing read ``ovl_south_data[21]`` at +1.0 ps, where the
+       repair had aimed at 5 ps.
      - serious
-     - The top's shift session after the tree repairs the slices' scan
-       inputs to 15 ps of hold first (``slice_scan_hold_margin``); the
-       scan inputs have nearly the whole 10 ns period of setup.
+     - After the tree the top repairs its dsp_clk data inputs (``adc_*``,
+       ``ovl_south_*``) to 15 ps of hold first (``input_hold_margin``),
+       and its shift session the slices' scan inputs
+       (``slice_scan_hold_margin``); the scan inputs have nearly the whole
+       10 ns period of setup.
      - own check ``flat_timing`` (``flat_hold_shift_FF``, failed on a08);
        the clean run
    * - D3

@@ -107,3 +107,4 @@ slice's core or the top's die.
    a06, slice, 4cdf869, "trial: clock gates on the held registers, centred straps, 66%; final, GDS; sign-off fails only record (figures of release 1.2); 9,493 um2, 30.10 mW", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "Slice area recovery, trials a01 to a07"
    a07, top, 070bdff, "trial: place-top around a06's slice views; check-top passes; die 196.8 x 295.1 um", +12.5, 0, --, --, --, "13,695", "58,071", "Slice area recovery, trials a01 to a07"
    f03, slice, 82c008c, "make equivalence: 19 proofs PASS (Booth and tree lemmas, FFE, rotator, gradient, slice from reset), 10 sanity variants FAIL as they must; 2 min 53 s", --, --, --, --, --, --, --, "Slice area recovery, trials a01 to a07"
+   a08, top, ed0b4df, "trial: the top around a06's slice to GDS, the functional ECO (64 cells, 225 of 20,672 nets), walnut_rx_eco sign-off 28 passed, failed lvs (a short through the slice abstract's edge strip) and levels; own checks failed flat_hold_shift_FF (-6.9 ps) and the clock path rule; 2,313 hold buffers (591 from the slices); IR sums 2.37% and 2.33%; 160.96 mW", +20.3, 0, +3.7 (FF), 0, 0, "13,777", "58,071", "Trial build a08: both levels around the recovered slice, with the ECO"

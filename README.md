@@ -81,12 +81,18 @@ outcomes), the Design review of the plan, and the Integration notes.
 
 Release 2.0, in work:
 
-- The top has been placed around the new slice (trial a07), whose
-  floorplan scripts laid it out again with no change, but not yet routed.
-  The bump list of `signoff/walnut_rx.toml` still holds release 1.2's die,
-  the hold margins are to be measured again and the functional ECO run on
-  the new base (design review, cases A1 to A3), so `make signoff` at the
-  current commit has not been run.
+- Trial a08 built the top around the new slice with the ECO and signed
+  it off (record "Trial build a08: both levels around the recovered
+  slice, with the ECO"): die 196.8 by 295.1 um, 160.96 mW at TT against
+  release 1.2's 177.63 mW, setup +20.3 ps at SS, hold +3.7 ps at FF, 2,313
+  hold buffers (591 launched by the slices), IR sums 2.37% and 2.33%, the
+  ECO 64 cells and 225 of 20,672 nets rerouted (budget 413). Its sign-off
+  failed `lvs` on one short through an unobstructed strip at the slice
+  abstract's edge, and its own checks failed flat hold in the shift mode
+  (-6.9 ps) and the clock path rule, which predated the slice's own gates
+  (design review, D1 to D3). The fixes are in commits 1d131cf to 3db58b8.
+  The clean run of release 2.0 has not completed at the current commit,
+  so `runs/signoff.csv` still holds release 1.2's figures.
 - The equivalence proofs are compositional: the slice's proof cuts out
   the FFE, rotator and gradient and ties them by what their own proofs
   show, the unit proofs assert at the edge at which the pipeline has
@@ -100,7 +106,12 @@ Release 2.0, in work:
   every cycle (101), which the top's engine cannot show with two taps and
   the slice's own bench catches; at the slice, shadow tap 1's gate opening
   on a load of index 0 (95), which both benches hide because they load
-  index 1 last. Both levels still pass their mutant bars.
+  index 1 last. Both levels still pass their mutant bars. The ECO's
+  configuration, whose draw differs, has two more at the top on release
+  1.2's unchanged top RTL (trial a08): SRAM 3's wrapper taking the macro's
+  output in every cycle instead of after a read (15), and the io region's
+  gate enable stuck open (107). Why the bench misses them has not been
+  analysed.
 - `make signoff` now also builds the hand-off views of the ECO'd top and
   runs `model-ports`, `view-hold`, `clock-regions`, `worst-paths` and
   `loop-freq-paths`; no clean run has done so yet (on release 1.2 they ran
@@ -143,9 +154,14 @@ Release 2.0, in work:
   views those are the top's own, and flat they include the slices', so the
   two pick references 6.7 ps (functional mode) and 7.8 ps (shift mode)
   apart at FF, and hold from the input ports reads that much more slack
-  through the views (`make view-hold`, r20; r19 6.2 and 6.5 ps). No
-  violation is hidden or added; flat timing, an own check, passes with
-  +3.8 ps at FF.
+  through the views (`make view-hold`, r20; r19 6.2 and 6.5 ps). In trial
+  a08 around the new slice the gap was 7.2 and 8.4 ps, and flat timing
+  missed hold at FF on two slice scan inputs (-6.9 ps) that the views
+  passed. The top now repairs its dsp_clk data inputs and the slices' scan
+  inputs to 15 ps (design review, D2), but its own chains' first flops,
+  fed from scan_in ports, are still repaired to 5 ps through the views:
+  in a08 two of the four read +1.55 and +2.50 ps flat, so a clean run can
+  miss there.
 - Sign-off reads one Liberty a corner, so through the slices it reads hold
   at SS and TT and setup at FF with one-sided views. Flat timing of both
   levels covers every mode and corner.
