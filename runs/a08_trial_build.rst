@@ -117,7 +117,9 @@ READ_RESPONSE are ``u_axi.state[2]``, ``[5]`` and ``[4]``, as in release
 of the start's 20,672 signal nets were rerouted. The clean run's budget is
 2% of that count, 413 (``signoff/walnut_rx_eco.toml``; release 1.2: 407 of
 20,355). Sign-off's ``equiv``, ``rtl``, ``frozen`` and ``goals`` checks
-passed, and its three faults each failed the bench as they must. The
+passed, and its three faults each failed the bench as they must. The new
+read path (``make loop-freq-paths``) has +631.9 ps of setup at SS and
++29.1 ps of hold at FF (release 1.2: +627.4 and +26.1 ps). The
 detail picture of the patch still used release 1.2's fixed window, which
 misses the new die's north-east corner; it now frames the patch's own cells.
 
