@@ -22,8 +22,8 @@ clean run r22, `make signoff` of commit 368a8f3, with every own check
 passing (record "Clean run r22 and release 1.2"). `make signoff` at commit
 368a8f3 rebuilds it. Release 1.2 adds the `LOOP_FREQ` register to release
 1.1 as a functional ECO on the signed-off top. The releases, what changed
-in each, their commits and runs and how to rebuild them are in
-`doc/releases.rst`.
+in each, their commits and runs and how to rebuild them are in the
+Releases document in `doc/`.
 
 **Release 2.0** is in work. It rebuilds the slice's arithmetic to recover
 area and power with its function unchanged (the specification, Slice
@@ -75,7 +75,8 @@ r22's slice is r21's byte for byte, so figures of the slice alone hold for both 
 Run records and the table of runs are in `runs/`. The documents are in
 `doc/`: the Walnut-RX specification (function, arithmetic, clocking,
 floorplan and RTL freeze), the Walnut-RX interface (ports, registers and their
-outcomes), the Design review of the plan, and the Integration notes.
+outcomes), the Design review of the plan, the Integration notes, Flow and
+checks, and Releases.
 
 ## Open items and known weaknesses
 
@@ -237,63 +238,8 @@ make view-hold                    # hold at FF through the slices' views against
 make handoff TOP_DESIGN=walnut_rx_eco   # the same five for release 1.2's top, into build/handoff_eco and build/targets_eco
 ```
 
-Results go to `build/walnut_slice/`, `build/walnut_rx/` (release 1.1's
-top) and `build/walnut_rx_eco/` (release 1.2's). Release 1.1 is rebuilt and
-signed off alone by `make final-slice abstract-slice final-top signoff-slice
-signoff-top own-checks`, or by `make signoff` at commit 96dddb2. Each level's
-flow repairs and reports the functional mode, and after the clock tree and
-the final stage a session of its own (`flow/shift.tcl`) repairs the hold of
-the scan paths and reports the shift mode on its own constraints at
-scan_clk. A routed level's timing views are written one corner a session:
-`flow/abstract.tcl` writes the Liberty model, and `flow/timing_view.tcl`
-turns it into a late view and an early view with the input checks timed
-again with the level's derates. The top's stages from the clock tree on
-read the routed slice's late views for setup and early views for hold,
-and its last stage is a timing ECO of Vt swaps on the routed
-database: a clock balance, setup repair and hold repair on the functional
-constraints (`flow/eco.tcl`), then hold of the data inputs on the shift
-constraints (`flow/eco_shift.tcl`), and then an electrical ECO
-(`flow/eco_route.tcl`) that repairs slew, capacitance and hold on the ECO's
-extracted wires, upsizes the drivers of any pin still over the limit and
-routes again only the nets that changed. It runs twice: the second pass
-repairs on the extraction of the first pass's routed database
-(`flow/extract.tcl`), and routes nothing where nothing changed. `make
-signoff` took 3 h 32 min on 15 cores in r22, without the hand-off and its
-reports, which took about 30 minutes by hand (h05). After a change of the
-top's outline or M9 straps, `openroad -exit flow/bumps.tcl` prints the bump
-points for `signoff/walnut_rx.toml`. The reference
-model and its stimulus are rebuilt with `python3 model/gen_cases.py`, which
-writes `tests/cases/`.
-
-The sign-off command judges each level alone. The project's own checks
-(`targets/own_checks.sh`, run by `make signoff`) cover the rest, and each
-fails where its target is missed:
-
-| check | make target | what it judges |
-|---|---|---|
-| scan shift | `scan-slice`, `scan-top` | a flush of every chain in Icarus on the final netlists, with each chain's expected length and polarity from the stitch record (the netlist's trace must agree with it) |
-| four-state reset | `tests/xcheck/run.sh` | no control output unknown after reset (RTL, Icarus) |
-| flat timing | `flat-timing` | both netlists with each slice's SPEF by instance, func and shift, SS, TT and FF |
-| clock targets | `clock-targets` | insertion per clock and region, skew per slice and block-wide, slice pins, cfg-to-dsp skew at crossings |
-| power | `power-targets` | idle power with every regional gate closed against full load, TT, workload activity from the final netlists |
-| area | `area-targets` | slice utilization, channel widths, SLVT share per level, clock-path slew where an SDC limits it |
-| IR drop | `ir-targets` | the drops of both levels added per rail, from the two sign-off reports |
-
-A miss of an own check stands in `signoff/pending` under a key without a
-colon. More scripts serve the run records and are not checks:
-`make worst-paths` lists the ten worst setup paths at SS and hold paths at
-FF of each level and mode, `targets/hold_buffers.tcl` counts the top's hold
-buffers by the endpoints they delay, `targets/hold_endpoints.tcl` and
-`targets/hold_tables.tcl` compare each endpoint's hold at global routing
-and after extraction, and `tests/formal/run.sh` runs the proofs behind the
-surviving mutants (about 20 minutes). `make view-hold` and `make
-model-ports` fail where views and flat timing part by more than their
-bands. The scan simulation has zero delay, so it checks connectivity,
-clocking and the mode controls, but not shift timing, capture mode or the
-links between copies.
-
-Every simulation uses the project's own model of the SRAM macro,
-`tb/fakeram_256x64.v`, because the kit's behavioural model ORs each write into
-the old word. The SRAM's Liberty view is typical-only, so figures that rest on
-it are estimates. The kit has no layout for the SRAM, so its cell is empty in
-the top's GDS, as in the stock flow.
+`make signoff` took 3 h 32 min on 15 cores in r22, without the hand-off and
+its reports, which took about 30 minutes by hand (h05). How each level is
+built, the own checks that `make signoff` runs besides the sign-off command,
+and the scripts that serve the run records are described in the Flow and
+checks document in `doc/`.
