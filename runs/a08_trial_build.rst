@@ -114,7 +114,7 @@ The functional ECO on the new base (case A3)
 state codes from both syntheses' logs (READ_ACCEPT, ACCESS and
 READ_RESPONSE are ``u_axi.state[2]``, ``[5]`` and ``[4]``, as in release
 1.2). It added the same 64 cells, the repair stage changed nothing, and 225
-of the start's 20,672 signal nets were rerouted. The clean run's budget is
+of the start's 20,672 signal nets were rerouted. The budget is now
 2% of that count, 413 (``signoff/walnut_rx_eco.toml``; release 1.2: 407 of
 20,355). Sign-off's ``equiv``, ``rtl``, ``frozen`` and ``goals`` checks
 passed, and its three faults each failed the bench as they must. The new
