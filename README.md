@@ -210,13 +210,15 @@ make ci
 
 `.ci/run` installs what is missing and calls it. It runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, a four-state reset check
-of the control outputs in Icarus (`tests/xcheck/run.sh`), the formal
+of the control outputs in Icarus (`tests/xcheck/run.sh`), the own clock
+checks' path rule on good and bad made-up paths
+(`targets/clock_paths_test.tcl`), the formal
 equivalence of the slice with release 1.2 (`make equivalence`), the slice flow
 through global placement with its design and floorplan checks, the top's
 synthesis, `signoff run --early` on each level, and the lock, design and
 bench checks of the ECO's configuration on the patched copy of the sources
 (`make eco-source`), and closes with a line `N passed, N failed`. It takes
-about 15 minutes on 15 cores (15 min 15 s at commit 82c008c).
+about 15 minutes on 15 cores (14 min 32 s at commit 9a086ed, 11 passed).
 
 ## Building and sign-off
 
