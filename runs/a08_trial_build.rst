@@ -6,7 +6,7 @@ around trial a06's slice before any clean run, to measure what the design
 review's cases A1 to A3 ask for (the hold spread and hold buffers, the
 bumps and the drop, the ECO's net budget and equivalence) and the power,
 and to find what a clean run would meet. It found three faults (the design
-review's D1 to D3), whose fixes went into the clean run r23.
+review's D1 to D3), whose fixes are in commits 1d131cf to 3db58b8.
 
 Build
 -----
