@@ -29,6 +29,11 @@ signoff run signoff/walnut_slice.toml --only lock,design,bench,coverage,mutants 
     --out build/signoff/ci-walnut_slice > "$logs/signoff-walnut_slice.log" 2>&1 &
 slice_job=$!
 
+# Proofs that the mutant survivors change nothing at the ports, and the
+# variants that must fail (one core, beside the rest)
+bash tests/formal/run.sh > "$logs/formal.log" 2>&1 &
+formal_job=$!
+
 # Four-state reset check of the control outputs
 bash tests/xcheck/run.sh > "$logs/xcheck.log" 2>&1
 record xcheck $?
@@ -73,6 +78,8 @@ signoff run signoff/walnut_rx_eco.toml --only lock,design,bench -j 3 -D slice_vi
 record signoff-walnut_rx_eco $?
 wait "$slice_job"
 record signoff-walnut_slice $?
+wait "$formal_job"
+record formal $?
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -175,3 +175,86 @@ an index without taps (zero).
 A bench of the slice alone, which catches 7 and 102, came later (record
 Bench of the slice alone, run s09). The gate-level simulations and coverage
 were not run again here, since nothing they read had changed.
+
+Release 2.0's survivors (run f05)
+---------------------------------
+
+Release 2.0 rebuilt the slice's taps with a clock gate on each register set
+(the specification, Slice arithmetic and registers), so the mutants check
+draws different faults there. The release runs v13 (walnut_slice) and v14
+(walnut_rx_eco) on the clean run r24's build left these survivors, and
+r24's own sign-off runs the same ones::
+
+    note: survivor 15 (all): ../build_r24/eco/rtl/walnut_sram.v:26: u_capture.u_sram3.read_pending stuck at 1
+    note: survivor 26 (all): ../build_r24/eco/rtl/walnut_slice_booth.v:51: u_slice0.lane[0].u_rotator.symbol[0].component[1].multiply[0].u_booth.recode[4].magnitude[6] stuck at 0 (Yosys's $or, pin Y, bit 6 of 10)
+    note: survivor 101 (control): ../build_r24/eco/rtl/walnut_slice_taps.v:37: '!rst_n' inverted, in the logic of u_slice3.u_taps.shadow_tap[1].u_gate.enable
+    note: survivor 107 (control): ../build_r24/eco/rtl/walnut_rx_sequencer.v:45: u_sequencer.io_enable stuck at 1
+    note: survivor 8 (all): rtl/walnut_slice.v:68: grad_index_q[1] stuck at 0 (Yosys's $dff, pin Q, bit 1 of 2)
+    note: survivor 95 (control): rtl/walnut_slice_taps.v:37: 'tap_index == INDEX' stuck at 1, in the logic of u_taps.shadow_tap[1].u_gate.enable
+    note: survivor 107 (control): rtl/walnut_slice_taps.v:37: 'tap_index == INDEX' stuck at 1 in 'tap_load && tap_index == INDEX', in the logic of u_taps.shadow_tap[1].u_gate.enable
+
+The first four are the top's (v14), the last three the slice's (v13).
+Four of the seven are faults of release 1.2 in new places, and the top's
+RTL is release 1.2's:
+
+- Top 15 is release 1.2's top survivor 15, and top 107 its survivor 108
+  (``io_enable``): proofs A and D.
+- Slice 8 is release 1.2's slice survivor 7 (``grad_index`` bit 1): proof
+  C.
+- Slice 95 and 107 are one fault drawn twice: shadow tap 1's gate opens at
+  the load of either index. Shadow tap 1 then takes row 0 at the end of
+  step 10 and row 1 at the end of step 11, so it holds row 1 from before
+  the commit, as written. Proof B, whose mutant copy is now release 2.0's
+  register set with this enable.
+- Top 101 opens slice 3's shadow tap 1 gate in every cycle out of reset,
+  and in reset only at a load of index 1, which the reset excludes. Shadow
+  tap 1 then follows ``tap_data_q``, which holds row 1 from step 11 until
+  the next sweep and so at the commit (see shadow_tap[1] load condition
+  above), and after a reset it holds an old value where the design holds
+  the identity, but no commit comes before a sweep has loaded both rows.
+  Proof B with ``MUT101``.
+- Top 26 holds bit 6 of the top Booth digit's magnitude at 0 in one
+  product of slice 0's first rotator. That digit is nonzero only when the
+  rotator's 10-bit input ``y`` has a magnitude of 128 or more, and the bit
+  then carries bit 6 or bit 5 of the cosine. The mutants check saw no
+  difference in any bench run, so the bench does not bring such an input
+  to that product with the bit set. Nothing keeps the ports from doing so,
+  so this is a miss of the bench; no proof was tried. The testbench is
+  locked for release 2.0, so no test was added: a case that drives the
+  equalized samples of slice 0 to the top of their range would be the
+  better test.
+
+Proof B's harness was written for release 1.2's tap registers, and
+``tests/formal/run.sh`` failed on release 2.0's RTL (run f04 at commit
+1d4ec70): ``walnut_slice_taps`` gained a ``test_mode`` input, which the
+harness left undriven, so copy A's gates could open in any cycle. Copy A
+now ties ``test_mode`` low, as the functional mode holds it, and copy B is
+release 2.0's register set with the mutant's gate enable chosen by a
+define: the index compare stuck at 1 (default), ``MUT101``, the load of
+index 0 (``SANITY``) or as written (``UNMUTATED``). The proofs cover the
+functional mode only.
+
+Run f05 ran ``tests/formal/run.sh`` on the sources of this commit, with
+``proof_taps_101`` (proof B with ``MUT101``), ``taps3_run_101`` (the same
+at TAPS = 3, which must fail) and ``taps3_base`` (as written at TAPS = 3,
+bounded to 120 steps, which must pass) added to its list:
+
+================= ========== =============== ==========================
+harness           expected   result          time
+================= ========== =============== ==========================
+proof_sram (A)    PASS       PASS            223 s
+proof_taps (B, C) PASS       PASS            136 s
+proof_taps_101    PASS       PASS            22 s
+proof_io (D)      PASS       PASS            49 s
+taps3_base        PASS       PASS (120 steps) under 1 s
+sanity_sram       FAIL       FAIL, step 69   9 s
+stretch_sram      FAIL       FAIL, step 71   9 s
+sanity_taps       FAIL       FAIL, step 75   2 s
+taps3_run         FAIL       FAIL, step 75   2 s
+taps3_run_101     FAIL       FAIL, step 75   2 s
+================= ========== =============== ==========================
+
+``taps3_base`` passes in under a second because its two copies are the
+same logic and Yosys merges them; it shows that the TAPS = 3 harness does
+not fail by itself. Neither the mutants check nor the bench was run again
+here, since the RTL, bench and cases are unchanged.

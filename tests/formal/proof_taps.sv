@@ -1,6 +1,11 @@
-// s08 proof B: the shadow_tap[1] load condition inverted (slice survivor 102)
-// never changes a slice's active taps, and proof C: grad_index bit 1 is never
-// 1 at a slice (slice survivor 7), in walnut_rx at TAPS = 2.
+// Proof B: shadow tap 1's load never changes a slice's active taps when its
+// clock gate opens at a load of any index (slice survivors 95 and 107 of
+// release 2.0, the index compare stuck at 1) or in every cycle out of reset
+// (top survivor 101 of release 2.0, '!rst_n' inverted in the same enable;
+// define MUT101), and proof C: grad_index bit 1 is never 1 at a slice (slice
+// survivor 8 of release 2.0), in walnut_rx at TAPS = 2. Release 1.2's
+// survivors here were the inverted load condition of the same register and
+// the same grad_index bit (record "Mutant survivors").
 // One dsp_clk from the global clock. The real reset synchronizer, sequencer,
 // slice and loop clock gates and tap engine are used, with any dsp_rst_n, RUN,
 // capture gate request, qualifier, TAP_PERIOD and MU in any cycle. The tap
@@ -9,7 +14,8 @@
 // arithmetic is left out.
 // The slice's boundary registers of the tap and gradient controls are those
 // of walnut_slice.v (lines 64 to 89); copy A of its tap registers is
-// walnut_slice_taps as written, copy B the mutant.
+// walnut_slice_taps as written, with test_mode low as in the functional
+// mode, copy B the mutant.
 module proof_taps (
     input wire         dsp_rst_n,
     input wire         run, capture_access, word_valid,
@@ -75,7 +81,7 @@ module proof_taps (
   wire [159:0] taps_a, taps_b;
   walnut_slice_taps u_taps_a (
 `endif
-    .clk(slice_clk), .rst_n(reset_n), .tap_data(tap_data_q), .tap_index(tap_index_q),
+    .clk(slice_clk), .rst_n(reset_n), .test_mode(1'b0), .tap_data(tap_data_q), .tap_index(tap_index_q),
       .tap_load(tap_load_q), .tap_commit(tap_commit_q), .taps(taps_a));
   walnut_slice_taps_mutant u_taps_b (.clk(slice_clk), .rst_n(reset_n), .tap_data(tap_data_q), .tap_index(tap_index_q),
       .tap_load(tap_load_q), .tap_commit(tap_commit_q), .taps(taps_b));
@@ -88,8 +94,10 @@ module proof_taps (
   end
 endmodule
 
-// walnut_slice_taps.v at TAPS = 2 with the mutant: for index 1 the load
-// condition 'tap_load && tap_index == INDEX' is inverted
+// walnut_slice_taps.v with the mutant in the enable of shadow tap 1's clock
+// gate: 'tap_index == INDEX' stuck at 1 (the default), '!rst_n' inverted
+// (MUT101), the load of index 0 (SANITY, which must fail) or as written
+// (UNMUTATED). test_mode is low.
 module walnut_slice_taps_mutant (
     input  wire         clk,
     input  wire         rst_n,
@@ -107,35 +115,36 @@ module walnut_slice_taps_mutant (
 `ifdef TAPS3
   localparam [239:0] IDENTITY = {{160{1'b0}}, UNITY} << 80;
   reg [79:0] value0, value1, value2;
-  always @(posedge clk) begin
-    if (!rst_n) value2 <= IDENTITY[239:160];
-    else if (tap_load && tap_index == 2'd2) value2 <= tap_data;
-  end
+  wire clk2;
+  walnut_clock_gate u_gate2 (.clk(clk), .enable(!rst_n || (tap_load && tap_index == 2'd2)), .test_mode(1'b0),
+      .gated_clk(clk2));
+  always @(posedge clk2) value2 <= !rst_n ? IDENTITY[239:160] : tap_data;
 `else
   localparam [159:0] IDENTITY = {{80{1'b0}}, UNITY} << 80;
   reg [79:0] value0, value1;
 `endif
-  always @(posedge clk) begin
-    if (!rst_n) value0 <= IDENTITY[79:0];
-    else if (tap_load && tap_index == 2'd0) value0 <= tap_data;
-  end
-  always @(posedge clk) begin
-    if (!rst_n) value1 <= IDENTITY[159:80];
+  wire clk0, clk1, active_clk;
+  walnut_clock_gate u_gate0 (.clk(clk), .enable(!rst_n || (tap_load && tap_index == 2'd0)), .test_mode(1'b0),
+      .gated_clk(clk0));
+  always @(posedge clk0) value0 <= !rst_n ? IDENTITY[79:0] : tap_data;
+  walnut_clock_gate u_gate1 (.clk(clk),
 `ifdef SANITY
-    // the index-1 register loaded at the load of index 0: must fail
-    else if (tap_load && tap_index == 2'd0) value1 <= tap_data;
+      .enable(!rst_n || (tap_load && tap_index == 2'd0)),
 `elsif UNMUTATED
-    else if (tap_load && tap_index == 2'd1) value1 <= tap_data;
+      .enable(!rst_n || (tap_load && tap_index == 2'd1)),
+`elsif MUT101
+      .enable(rst_n || (tap_load && tap_index == 2'd1)),
 `else
-    else if (!(tap_load && tap_index == 2'd1)) value1 <= tap_data;
+      .enable(!rst_n || tap_load),
 `endif
-  end
-  always @(posedge clk) begin
-    if (!rst_n) taps <= IDENTITY;
+      .test_mode(1'b0), .gated_clk(clk1));
+  always @(posedge clk1) value1 <= !rst_n ? IDENTITY[159:80] : tap_data;
+  walnut_clock_gate u_gate (.clk(clk), .enable(!rst_n || tap_commit), .test_mode(1'b0), .gated_clk(active_clk));
+  always @(posedge active_clk) begin
 `ifdef TAPS3
-    else if (tap_commit) taps <= {value2, value1, value0};
+    taps <= !rst_n ? IDENTITY : {value2, value1, value0};
 `else
-    else if (tap_commit) taps <= {value1, value0};
+    taps <= !rst_n ? IDENTITY : {value1, value0};
 `endif
   end
 endmodule

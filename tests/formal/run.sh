@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# Proofs behind the mutant survivors of run s08, and the variants that must fail
+# Proofs that the mutant survivors of releases 1.2 and 2.0 change nothing
+# at walnut_rx's ports (record "Mutant survivors"), and the variants
+# that must fail
 set -u
 cd "$(dirname "$0")"
 out=../../build/formal
@@ -7,8 +9,8 @@ mkdir -p "$out"
 command -v sby > /dev/null || { echo "missing tool: sby"; echo "FORMAL FAIL"; exit 1; }
 
 # name and the status it must end with
-expected=(proof_sram PASS proof_taps PASS proof_io PASS
-    sanity_sram FAIL stretch_sram FAIL sanity_taps FAIL taps3_run FAIL)
+expected=(proof_sram PASS proof_taps PASS proof_taps_101 PASS proof_io PASS
+    taps3_base PASS sanity_sram FAIL stretch_sram FAIL sanity_taps FAIL taps3_run FAIL taps3_run_101 FAIL)
 failed=0
 for ((index = 0; index < ${#expected[@]}; index += 2)); do
     name=${expected[index]}

@@ -201,7 +201,9 @@ lock,design,bench,coverage,mutants` at both levels, a four-state reset check
 of the control outputs in Icarus (`tests/xcheck/run.sh`), the own clock
 checks' path rule on good and bad made-up paths
 (`targets/clock_paths_test.tcl`), the formal
-equivalence of the slice with release 1.2 (`make equivalence`), the slice flow
+equivalence of the slice with release 1.2 (`make equivalence`), the proofs
+that the mutant survivors change nothing at walnut_rx's ports with the
+variants that must fail (`tests/formal/run.sh`), the slice flow
 through global placement with its design and floorplan checks, the grid's
 rail via check on the slice's grid and on a copy with one rail's vias
 removed, which must fail (`tests/rail_vias_test.tcl`), the top's
