@@ -117,3 +117,5 @@ slice's core or the top's die.
    v13, slice, c23a153, "signoff run --release on r24's build: PASS (28)", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "Clean run r23 and trial t10: the top's drop along the slices"
    r24, top, c23a153, "clean make signoff: t10's top and ECO'd top byte for byte; walnut_rx_eco sign-off PASS (31); ir 2.08% and 2.04%; own checks PASS; 2,491 hold buffers (567 from the slices)", +17.6, 0, +4.9 (FF), 0, 0, "13,777", "58,071", "Clean run r23 and trial t10: the top's drop along the slices"
    v14, top, c23a153, "signoff run --release of walnut_rx_eco on r24's build: PASS (32); release 2.0 declared on v13 and v14", +17.6, 0, +4.9 (FF), 0, 0, "13,777", "58,071", "Clean run r23 and trial t10: the top's drop along the slices"
+   f04, "top, slice", 1d4ec70, "tests/formal/run.sh on release 2.0's RTL: proof B failed (its harness left the taps' new test_mode input undriven); the rest as expected", --, --, --, --, --, --, --, Mutant survivors
+   f05, "top, slice", 6483f83, "tests/formal/run.sh with proof B on release 2.0's gated tap registers and survivor 101: 4 proofs PASS, taps3_base PASS (120 steps), 5 variants FAIL as they must", --, --, --, --, --, --, --, Mutant survivors

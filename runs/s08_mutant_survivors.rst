@@ -234,10 +234,11 @@ define: the index compare stuck at 1 (default), ``MUT101``, the load of
 index 0 (``SANITY``) or as written (``UNMUTATED``). The proofs cover the
 functional mode only.
 
-Run f05 ran ``tests/formal/run.sh`` on the sources of this commit, with
-``proof_taps_101`` (proof B with ``MUT101``), ``taps3_run_101`` (the same
-at TAPS = 3, which must fail) and ``taps3_base`` (as written at TAPS = 3,
-bounded to 120 steps, which must pass) added to its list:
+Run f05 ran ``tests/formal/run.sh`` at commit 6483f83's sources, with
+``proof_taps_101`` (proof B with ``MUT101``) and ``taps3_run_101`` (the
+same at TAPS = 3, which must fail) added to its list; ``taps3_base`` (as
+written at TAPS = 3, bounded to 120 steps, which must pass) was then run
+alone with ``sby`` and added to the list too:
 
 ================= ========== =============== ==========================
 harness           expected   result          time
