@@ -2,14 +2,14 @@ Integration notes
 =================
 
 These notes are for the chip team that places the 28 copies of Walnut-RX.
-Figures are those of run r20, the clean ``make signoff`` of commit 0ea6bb6
-that gave SIGNOFF PASS at both levels, unless another run is named.
-Release 1.1's layouts are those of run r21 (commit 96dddb2): its slice is
-r20's byte for byte, and its top differs by the timing ECO's Vt swaps on
-seven setup paths (setup +20.5 ps at SS against r20's +6.1 ps; its clock
-figures, hold buffers and hold equal r20's). Release 1.2's layouts are
-those of run r22 (commit 368a8f3): its slice and its top before the ECO
-are r21's byte for byte, and its ECO'd top is trial e03's byte for byte.
+They describe release 2.0. Figures are those of run r24, the clean ``make
+signoff`` of commit c23a153 that gave SIGNOFF PASS at walnut_slice and at
+the ECO'd top walnut_rx_eco, on whose build release 2.0 was declared
+(release runs v13 and v14), unless another run is named. The hand-off
+targets of r24 were run again in its clone and build after its own run had
+been stopped in the top's views by the end of a working session (run h06;
+record "Clean run r23 and trial t10: the top's drop along the slices").
+Earlier releases and how to rebuild them are in Releases.
 
 Views
 -----
@@ -53,19 +53,26 @@ and 1.05 late). The clock-to-output arcs carry no derate of their own. The
 setup and hold checks at the inputs already hold the level's own 5%
 (late data and early clock for setup, early data and late clock for hold),
 since a timer does not derate a check arc; add nothing to them. No further
-derate is needed. Run h03 timed every port group of both levels and modes
+derate is needed. Run h06 timed every port group of both levels and modes
 through these views and flat, with the same files, constraints and derates
-(``make model-ports``; record "Electrical ECO in two passes, clean run r20
-and release 1.1"): the slice's groups lay within 0.4 ps above and 0.2 ps
-below flat timing, and the top's within 2.4 ps above (scan_in in the shift
-mode, setup at 10 ns) and 3.3 ps below (scan_out in the shift mode). Endpoint
-by endpoint on r20's layouts (``make view-hold``), hold at FF through the
-slice's views read 0.2 to 3.0 ps below flat timing on every path from a
-slice into the SRAMs and the top's registers; through r19's views, 31 tap-engine registers at the end of
-long wires read up to 14.8 ps above it.
+(``make model-ports``): the slice's groups lay within 0.7 ps above and
+0.5 ps below flat timing, and the top's within 2.4 ps above (scan_in hold
+at FF in the shift mode) and 4.4 ps below (adc_data setup at SS), against a
+band of 5 ps above and 25 ps below. Endpoint by endpoint (``make
+view-hold``), hold at FF through the slice's views read 1.9 to 3.5 ps below
+flat timing on every path from a slice into the SRAMs and 0.8 to 4.9 ps
+below on every path from a slice into the top's registers, and 1.7 to
+4.1 ps above on every path from the top into a slice. The views neither hid
+nor added a violation in either mode (6,780 functional and 6,580
+shift-mode endpoints). The top's registers fed from its ports read 9.5 ps
+(functional mode) and 7.9 ps (shift mode) more slack through the views,
+because the two timings pick port budget references that far apart (see
+Clocks and port timing); the top repairs those inputs to 15 ps for that
+reason.
 
 The slice's views are written from its constraints, which drive its clock
-pin from a BUFx4, while the top drives each slice's clock pin with a
+pin from a BUFx4 (release 1.1's build was used to measure what that costs),
+while the top drives each slice's clock pin with a
 BUFx12f. The lumped drive into the pin is 23.1 ps at SS and 10.4 ps at FF
 from a BUFx4, against 5.5 and 3.0 ps from a BUFx12f, and flat timing sees
 the clock about 20 ps earlier. The shipped views follow all but about 3 ps
@@ -79,14 +86,12 @@ and both levels lay within 0.5 ps of flat timing. These figures come from
 slice views written again at SS and FF with the other driver in a scratch
 folder, on release 1.1's build; the shipped slice views are unchanged.
 
-Release 1.2's top gave the same picture on the clean run r22 (run h05), as
-on trial e03's copy of r21's build before it (run h04): every top port group within 2.4 ps above and 3.3 ps
-below flat timing, and at FF no hold violation hidden or added by the views,
-with the top's registers fed from its ports reading 6.8 ps more slack
-through the views in both modes (release 1.1: 6.7 and 7.8 ps). Its views
-name the cell and library ``walnut_rx``, as release 1.1's do, and are made
-by ``make handoff TOP_DESIGN=walnut_rx_eco`` into ``build/handoff_eco/``;
-h05's equal h04's byte for byte, apart from the SPEF files' date lines.
+Release 1.2's views (run h05 on r22) put every top port group within
+2.4 ps above and 3.3 ps below flat timing. The ECO'd top's views name the
+cell and library ``walnut_rx``, as the top's before the ECO do, and are
+made by ``make handoff TOP_DESIGN=walnut_rx_eco`` into
+``build/handoff_eco/``; ``make signoff`` makes them and runs the hand-off
+targets on them.
 
 A tool that reads one Liberty per corner should take the late views at SS
 and TT and the early view at FF, as this block's sign-off does. Setup at
@@ -112,35 +117,37 @@ precede copy 0's word belong to copy 6's word of the previous cycle.
 
 Copies do not abut. A horizontal channel between neighbouring copies carries
 the AXI4-Lite bus (110 wires) and the scan controls to each copy's edge, and
-the overlap wires and the scan chain links (copy ``b``'s ``scan_out`` to
-copy ``b + 1``'s ``scan_in``) cross it straight, since their pins share x
-positions. At half occupancy of the M4 and M6 tracks that channel needs about
+the overlap wires cross it straight, since their pins share x positions,
+and the scan chain links (copy ``b``'s ``scan_out`` to copy ``b + 1``'s
+``scan_in``) nearly so. At half occupancy of the M4 and M6 tracks that channel needs about
 7 um, and 10 um is planned.
 
-Pins of walnut_rx (212.6 by 318.9 um), from its hand-off LEF. Spans are
+Pins of walnut_rx (196.8 by 295.1 um), from r24's hand-off LEF. Spans are
 along the edge, from the south-west corner, in um:
 
 ================== ===== ===== ====== ================
 pins               side  layer count  span
 ================== ===== ===== ====== ================
-adc_data           west  M4    192    5.8 to 313.0
-adc_valid          west  M4    1      157.5
-dsp_rst_n, dsp_clk west  M4    2      158.5, 159.4
-cfg_clk, cfg_rst_n west  M4    2      160.4, 161.3
+adc_data           west  M4    192    5.8 to 289.3
+adc_valid          west  M4    1      145.6
+dsp_rst_n, dsp_clk west  M4    2      146.6, 147.6
+cfg_clk, cfg_rst_n west  M4    2      148.5, 149.5
 ovl_south_data     south M5    48     1.2 to 9.0
-scan_en, test_mode south M5    2      11.2
-scan_in            south M5    20     20.0 to 173.0
-scan_clk           south M5    1      175.8
+scan_en, test_mode south M5    2      11.1, 11.2
+scan_in            south M5    20     14.8 to 158.8
+scan_clk           south M5    1      170.3
 ovl_north_data     north M5    48     1.2 to 9.0
-scan_out           north M5    20     18.7 to 172.3
-axi_* (110)        north M5    110    173.3 to 211.6
-dec_data           east  M4    32     17.7 to 268.3
-dec_valid          east  M4    1      20.2
+scan_out           north M5    20     15.0 to 158.0
+axi_* (110)        north M5    110    168.3 to 195.9
+dec_data           east  M4    32     19.8 to 270.3
+dec_valid          east  M4    1      36.7
 VDD, VSS           top   M9    straps M9 straps 6.25 um apart per rail
 ================== ===== ===== ====== ================
 
-ovl_north_data and ovl_south_data, and scan_out and scan_in, stand at the
-same x positions, so the links between copies cross the channel straight.
+ovl_north_data and ovl_south_data stand at the same x positions, bit for
+bit, so the overlap links cross the channel straight. The pin placer puts
+each ``scan_out[i]`` within 2.5 um of ``scan_in[i]`` in x (r24: 0.2 to
+2.2 um apart), so the chain links cross it nearly straight.
 
 Clocks and port timing
 ----------------------
@@ -155,15 +162,19 @@ registers, not from the clock port. The figures therefore hold only if the
 neighbouring registers (the ADC demultiplexer, the copies above and below,
 the FEC decoder and the AXI fabric) are clocked at the same insertion delay
 as this block's registers. The budgets count from the register nearest
-the mean clock arrival at the registers that sign-off times: at FF in run
-r20, 237.2 ps for dsp_clk and 236.1 ps for cfg_clk
-(``targets/hold_buffers.tcl``). The tables below give
-the arrivals at every corner. Release 1.0's layout (run r18) read 357, 280
-and 240 ps for dsp_clk at SS, TT and FF.
+the mean clock arrival at the registers that sign-off times. Sign-off's
+mean arrivals are 336.2, 263.5 and 225.0 ps for dsp_clk and 328.0, 257.9
+and 220.8 ps for cfg_clk at SS, TT and FF, and 548.0, 424.7 and 356.9 ps
+for scan_clk in the shift mode. At FF the references are
+``u_tap_engine.master_update[106]_reg`` at 225.0 ps for dsp_clk and
+``kp[2]_reg`` at 219.6 ps for cfg_clk (``targets/hold_buffers.tcl``). The
+tables below give the arrivals at every corner. Release 1.2's top (r22)
+read 405.6 ps for dsp_clk's latest register at SS, and release 2.0's
+376.2 ps, on its smaller die.
 
 Every gated region's registers are clocked at these latencies, in flat
-timing of both levels' final netlists and SPEF (``make clock-regions``;
-``runs/r20_clock_regions.txt``). Each region is the set of registers behind
+timing of both levels' final netlists and SPEF (``make clock-regions``,
+run h06; ``runs/r24_clock_regions.txt``). Each region is the set of registers behind
 one regional clock gate; registers with no gate are always-on, and the
 SRAMs' clock pins, one spine stage above their taps, are the earliest of
 the capture region.
@@ -173,15 +184,15 @@ Late arrival from the clock port, functional mode (dsp_clk, and cfg_clk for its 
 ============== ====================== ====================== ======================
 region         SS                     TT                     FF
 ============== ====================== ====================== ======================
-always-on      364.0 to 386.7 (22.7)  279.5 to 300.5 (21.1)  233.0 to 255.8 (22.8)
-io             364.3 to 391.0 (26.7)  281.5 to 304.0 (22.5)  237.2 to 259.4 (22.2)
-loop           358.7 to 405.3 (46.6)  281.5 to 315.8 (34.3)  240.6 to 269.1 (28.5)
-capture, SRAMs 331.0 to 388.4 (57.4)  257.2 to 305.4 (48.2)  215.6 to 262.4 (46.9)
-slice 0        368.6 to 384.8 (16.2)  284.6 to 298.5 (13.9)  239.3 to 252.1 (12.7)
-slice 1        368.2 to 384.4 (16.2)  283.9 to 297.7 (13.9)  238.3 to 251.1 (12.7)
-slice 2        368.8 to 385.1 (16.2)  284.4 to 298.3 (13.9)  238.9 to 251.6 (12.7)
-slice 3        369.5 to 385.7 (16.2)  285.4 to 299.3 (13.9)  240.1 to 252.8 (12.7)
-cfg_clk        372.3 to 384.9 (12.6)  291.3 to 300.9 (9.5)   248.4 to 256.2 (7.8)
+always-on      343.6 to 355.8 (12.1)  264.8 to 275.1 (10.3)  220.0 to 231.7 (11.7)
+io             351.9 to 368.5 (16.6)  272.1 to 288.0 (15.8)  228.9 to 245.5 (16.6)
+loop           347.9 to 373.3 (25.5)  271.9 to 294.2 (22.3)  231.8 to 253.1 (21.3)
+capture, SRAMs 314.0 to 376.2 (62.2)  244.2 to 294.7 (50.5)  206.6 to 251.5 (45.0)
+slice 0        344.7 to 373.0 (28.4)  267.1 to 288.5 (21.4)  224.9 to 243.2 (18.3)
+slice 1        345.6 to 374.0 (28.4)  267.5 to 288.9 (21.4)  225.2 to 243.5 (18.3)
+slice 2        346.5 to 374.9 (28.4)  268.2 to 289.6 (21.4)  225.9 to 244.2 (18.3)
+slice 3        344.7 to 373.0 (28.4)  267.4 to 288.8 (21.4)  225.3 to 243.6 (18.3)
+cfg_clk        347.6 to 365.0 (17.4)  272.8 to 286.5 (13.6)  233.3 to 244.9 (11.6)
 ============== ====================== ====================== ======================
 
 Late arrival from the clock port, shift mode (scan_clk), min to max (skew), ps:
@@ -189,19 +200,19 @@ Late arrival from the clock port, shift mode (scan_clk), min to max (skew), ps:
 ============== ====================== ====================== ======================
 region         SS                     TT                     FF
 ============== ====================== ====================== ======================
-always-on      558.0 to 580.7 (22.7)  428.1 to 449.1 (21.1)  355.9 to 378.7 (22.8)
-io             558.3 to 584.9 (26.7)  430.1 to 452.6 (22.5)  360.1 to 382.3 (22.2)
-loop           552.7 to 599.3 (46.6)  430.1 to 464.4 (34.3)  363.4 to 391.9 (28.5)
-capture, SRAMs 525.0 to 582.4 (57.4)  405.8 to 454.0 (48.2)  338.4 to 385.3 (46.9)
-slice 0        562.6 to 578.8 (16.2)  433.2 to 447.1 (13.9)  362.2 to 374.9 (12.7)
-slice 1        562.2 to 578.4 (16.2)  432.5 to 446.3 (13.9)  361.2 to 373.9 (12.7)
-slice 2        562.8 to 579.0 (16.2)  433.0 to 446.9 (13.9)  361.7 to 374.5 (12.7)
-slice 3        563.5 to 579.7 (16.2)  434.0 to 447.9 (13.9)  363.0 to 375.7 (12.7)
-cfg_clk        566.0 to 578.6 (12.6)  439.8 to 449.3 (9.5)   371.1 to 378.9 (7.8)
+always-on      569.8 to 581.9 (12.1)  436.7 to 447.0 (10.3)  360.7 to 372.3 (11.7)
+io             578.0 to 594.6 (16.6)  444.0 to 459.9 (15.8)  369.6 to 386.2 (16.6)
+loop           574.0 to 599.5 (25.5)  443.8 to 466.1 (22.3)  372.4 to 393.7 (21.3)
+capture, SRAMs 540.1 to 602.3 (62.2)  416.1 to 466.6 (50.5)  347.2 to 392.2 (45.0)
+slice 0        570.8 to 599.2 (28.4)  439.0 to 460.4 (21.4)  365.5 to 383.8 (18.3)
+slice 1        571.7 to 600.1 (28.4)  439.4 to 460.8 (21.4)  365.9 to 384.2 (18.3)
+slice 2        572.6 to 601.0 (28.4)  440.2 to 461.5 (21.4)  366.5 to 384.8 (18.3)
+slice 3        570.8 to 599.2 (28.4)  439.3 to 460.7 (21.4)  365.9 to 384.2 (18.3)
+cfg_clk        573.6 to 591.0 (17.4)  444.7 to 458.3 (13.6)  373.9 to 385.5 (11.6)
 ============== ====================== ====================== ======================
 
 In the shift mode scan_clk reaches every register through both clock
-muxes, about 195 ps later than dsp_clk at SS, and the shift-mode budgets
+muxes, about 226 ps later than dsp_clk at SS, and the shift-mode budgets
 count from the register nearest its mean arrival. Sign-off's mean arrivals are taken midway between the
 early and late arrival at each register, and the tables give the late one.
 
@@ -238,11 +249,12 @@ exact cycle and the cases around resets and RUN.
 The read path is the block's one transfer from dsp_clk to cfg_clk whose
 data changes in every dsp cycle. It is timed as a single-cycle path between
 the synchronous pair, with no exception, so it relies on the same edge
-alignment of the two clock ports as the rest of the block. On release 1.2's
-ECO'd database (run r22, the same as trial e03's) it has +627.4 ps of setup slack at SS and
-+26.1 ps of hold slack at FF, with the loop's and cfg's clocks within
--3.9 to +16.3 ps of each other at its registers (SS, launch minus capture;
--2.8 to +9.5 ps at FF).
+alignment of the two clock ports as the rest of the block. On release 2.0's
+ECO'd database (run r24, read by ``make loop-freq-paths`` in run h06) it
+has +621.7 ps of setup slack at SS and +32.3 ps of hold slack at FF, with
+the loop's and cfg's clocks within +2.1 to +15.0 ps of each other at its
+registers (SS, launch minus capture; -0.5 to +8.8 ps at FF). Release 1.2
+(r22) had +627.4 and +26.1 ps.
 
 Resets and test
 ---------------
@@ -268,31 +280,37 @@ feeds copy ``b + 1``'s ``scan_in[i]``, so a stack of seven has 20 chains of
 1,137 flops (7,959 in a stack of seven). ``scan_out`` is held low unless
 ``test_mode`` is high. Scan shift was simulated at zero delay only (a flush
 of every chain of one copy, at both levels); shift timing is signed off at
-scan_clk's 10 ns, with hold at FF of +4.6 ps at worst inside a copy.
+scan_clk's 10 ns, with hold at FF of +2.4 ps in the slice and +4.9 ps at
+the top in sign-off, and +4.9 ps in flat timing of both levels (r24).
 
 Power
 -----
 
 Supply is from bumps 50 um apart both ways on each rail, the rows of VDD and
 VSS alternating every 25 um and centred on the die, each bump over two of
-its rail's M9 straps (6.25 um apart per rail) under a 16 um pad: 28 VDD and 24 VSS bumps on walnut_rx, at the points
-listed in its sign-off configuration.
-Static IR drop at the workload's power (TT), from sign-off's analysis:
+its rail's M9 straps (6.25 um apart per rail) under a 16 um pad: 24 VDD
+and 24 VSS bumps on walnut_rx (release 1.2's taller die had 28 and 24), at
+the points listed in its sign-off configuration. Static IR drop at the
+workload's power (TT), from sign-off's analysis of r24:
 
 ========= ============ ============ ==========
 rail      walnut_rx    walnut_slice sum
 ========= ============ ============ ==========
-VDD       2.25%        0.29%        2.53%     
-VSS       2.09%        0.26%        2.35%     
+VDD       2.08%        0.29%        2.37%
+VSS       2.04%        0.29%        2.33%
 limit     2.5%         0.5%         3%
 ========= ============ ============ ==========
+
+The top's worst point lies inside slice 2 on VDD and inside slice 3 on
+VSS, and none on the top's own rails.
 
 The top's analysis counts each SRAM at 6.99 mW, above the 4 mW that the
 requirements count per SRAM (its sign-off configuration adds 4 mW to the
 SRAM's Liberty power, which is typical-only and an estimate). The slices
-count with their own runs' power. Full load is 177.7 mW at TT in sign-off
-(each slice 34.28 mW); with every regional clock gate closed it falls to
-2.43% of the standard cells' full load (zero-delay activity; an estimate).
+count with their own runs' power. Full load is 161.0 mW at TT in sign-off
+(each slice 30.10 mW; release 1.2: 177.6 and 34.28 mW); with every
+regional clock gate closed it falls to 2.79% of the standard cells' full
+load, 3.58 of 128.50 mW (zero-delay activity; an estimate).
 
 What was not checked, and what is an estimate
 ---------------------------------------------

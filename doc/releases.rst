@@ -103,3 +103,7 @@ The first clean run, r23, failed the top's drop on a fault of the grid
 c23a153, whose slice is r23's byte for byte, with every own check passing
 and the release runs v13 (walnut_slice, 28 checks passed) and v14
 (walnut_rx_eco, 32 passed) on its build.
+Its hand-off views and their reports, the last steps of ``make signoff``,
+were stopped by the end of r24's working session and ran again in its
+build in the next (run h06): every port group of both levels lies within
+2.4 ps above and 4.4 ps below flat timing.

@@ -692,7 +692,11 @@ that the rules allow, 6.25 um apart per rail. The bumps of each rail stand on
 a 50 um square grid, with the rows of VDD and VSS alternating every 25 um,
 centred on the die with every 16 um pad inside it; each pad covers two M9
 straps of its rail, and each strap under it carries three source points 6 um
-apart. An M5 macro grid joins the SRAMs' M4 rails to the M6 straps. Each
+apart. An M5 macro grid joins the SRAMs' M4 rails to the M6 straps. The
+top's grid keeps 1 um off each slice's east and west edges and 0.6 um off
+its south and north edges, so that its M5 straps in the channels reach the
+rails that lie about 1.05 um off those edges, and no point of an M2 rail
+lies more than 8 um from a via (design review, D4). Each
 SRAM counts 4 mW. The 3% drop limit is split into 2.5% for the top and 0.5%
 for a slice.
 
@@ -785,6 +789,33 @@ of 13, so 24 VDD and 24 VSS bumps against release 1.2's 28 and 24, and the
 lists in the sign-off configurations are generated again from the new grid
 (trial a08 built both levels with them).
 
+Release 2.0 as built by its clean run r24 (record "Clean run r23 and trial
+t10: the top's drop along the slices"), against release 1.2's clean run
+r22:
+
+============================== =============== ===============
+figure                         release 1.2     release 2.0
+============================== =============== ===============
+slice cells after synthesis    47,518          42,518
+slice scan flops               4,548           3,636
+slice cell area after routing  7,343 um2       6,672 um2
+slice outline                  163.2 x 69.7 um 149.0 x 63.7 um
+                               (11,371 um2)    (9,493 um2)
+slice full-load power (TT)     34.28 mW        30.10 mW
+top cells after synthesis      13,777          13,777
+top scan flops                 2,820           2,820
+top die                        212.6 x 318.9   196.8 x 295.1
+                               um (67,791 um2) um (58,071 um2)
+top full-load power (TT)       177.6 mW        161.0 mW
+VDD and VSS bumps              28 and 24       24 and 24
+============================== =============== ===============
+
+The top's cells after synthesis are those of the patched RTL, the same
+netlist in both releases (13,695 before the patch), and its
+power holds the four slices and the four SRAMs. The slice's 42,518 cells
+after synthesis are 6,671.8 um2 of cells after routing, 74.2% of its core
+(66% at the floorplan).
+
 The outline and power targets are the release's own and are not among
 the sign-off limits. They are read from sign-off's ``die_area_um2`` and
 ``power_mw`` of walnut_slice. Power is the sign-off figure at TT with the
@@ -814,8 +845,8 @@ Release 2.0 changes the slice's RTL alone (Slice arithmetic and registers).
 The top's RTL and its ``LOOP_FREQ`` patch stay those of release 1.2, and the
 ECO is applied to the top built around the new slice. Release 1.2's layouts
 are rebuilt by ``make signoff`` at its commit, and the section Release 1.2
-as an ECO describes that build. Release 2.0's RTL is frozen at the commit
-of its clean run, which the release names.
+as an ECO describes that build. Release 2.0's RTL is frozen at commit
+c23a153, that of its clean run r24.
 
 Release 1.2 as an ECO
 ---------------------

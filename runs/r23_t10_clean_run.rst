@@ -256,6 +256,61 @@ the four-state reset check, flat timing, the clock targets, power, area
 and the drop sums), and ``targets/hold_buffers.tcl`` counted 2,491 hold
 buffers in the top, 567 of them on paths launched by the slices.
 
+Release 2.0 (r24) against release 1.2 (r22), from each run's sign-off
+reports and own checks:
+
+=================================== ================= =================
+figure                              release 1.2 (r22) release 2.0 (r24)
+=================================== ================= =================
+slice cells after synthesis         47,518            42,518
+slice flops                         4,548             3,636
+slice placed cells                  --                50,756
+slice cell area                     7,343.1 um2       6,671.8 um2
+slice outline                       163.2 x 69.7 um,  149.0 x 63.7 um,
+                                    11,371 um2        9,493 um2
+slice utilization after routing     67.9%             74.1%
+slice power (TT, workload)          34.28 mW          30.10 mW
+slice clock power                   3.53 mW           2.36 mW
+slice wire length                   --                205,934 um
+slice setup at SS, hold at FF       +31.4, +5.1 ps    +17.4, +2.4 ps
+slice clock latency, skew (SS)      --                196.7, 23.7 ps
+slice drop, VDD and VSS             0.29%, 0.26%      0.29%, 0.29%
+top cells after synthesis (patched) 13,777            13,777
+top flops                           2,824             2,824
+top placed cells                    19,356            19,899
+top cell area                       2,885.3 um2       2,917.1 um2
+top die                             212.6 x 318.9 um, 196.8 x 295.1 um,
+                                    67,791 um2        58,071 um2
+top power (TT, workload)            177.63 mW         161.00 mW
+top wire length                     289,524 um        271,946 um
+top setup at SS, hold at FF         +20.4, +3.3 ps    +17.6, +4.9 ps
+hold buffers (from the slices)      1,945 (629)       2,491 (567)
+ECO cells, nets rerouted            64, 218           64, 230
+flat setup at SS                    +20.4 ps          +17.4 ps
+flat hold at FF, func and shift     +3.7, +3.3 ps     +4.9, +4.9 ps
+dsp_clk insertion (flat, SS)        405.6 ps          376.2 ps
+block-wide skew, skew in a slice    74.5, 16.2 ps     62.2, 28.4 ps
+slice clock pins                    1.1 ps            1.8 ps
+cfg_clk insertion and skew          385.1, 12.8 ps    365.0, 17.4 ps
+skew to dsp_clk at crossings        45.3 ps           49.0 ps
+idle power, share of full load      2.42%             2.79%
+SLVT share, slice and top           5.60, 3.85%       9.10, 3.60%
+top drop, VDD and VSS               2.25, 2.09%       2.08, 2.04%
+drop sums, VDD and VSS              2.53, 2.35%       2.37, 2.33%
+VDD and VSS bumps                   28 and 24         24 and 24
+=================================== ================= =================
+
+The slice's setup and hold margins fell (+17.4 and +2.4 ps against +31.4
+and +5.1 ps) with its deeper adder trees and the new clock gates, whose
+gated branches also widen the skew in a slice. Both stay within the
+specification's limits, and flat timing of both levels, which is what the
+chip sees, has +4.9 ps of hold at FF. The top's hold buffers rose by 546,
+nearly all on paths from the input ports, which are now repaired to
+15 ps first (design review, D2). The release 1.2 column is taken from
+the records of r22 and of the slice's recovery; a dash marks a figure that
+they do not give. The slice's clock latency and skew are sign-off's
+(mean arrival at SS, and its skew figure).
+
 Release runs v13 and v14
 ------------------------
 
@@ -269,14 +324,56 @@ output folder:
   passed, in 21 minutes.
 
 Release 2.0 is declared on v13 and v14. ``runs/signoff.csv`` holds r24's
-figures, as its sign-off runs wrote them. The layout picture of the ECO'd
-top is ``runs/r24_walnut_rx_eco_final.png``.
+figures, as its sign-off runs wrote them. The layout pictures are
+``runs/r24_walnut_rx_eco_final.png`` (the ECO'd top) and
+``runs/r24_walnut_slice_final.png`` (the slice).
+
+Hand-off run h06
+----------------
+
+r24's ``make signoff`` was stopped by the end of its working session
+while it wrote the ECO'd top's timing views, after every sign-off run,
+release run and own check above had ended. Run h06 ran the steps left of
+the target, ``make handoff model-ports view-hold clock-regions
+worst-paths TOP_DESIGN=walnut_rx_eco`` and then ``make loop-freq-paths``,
+in r24's clone and build with the same thread counts, from 19:48 the next
+session; ``make`` wrote the hand-off views again from the start, since
+their folder had no ``done`` mark. No input had changed. Both commands
+passed, in 39 minutes (13 of them for the views):
+
+- ``model-ports``: all 40 port groups within the band of 5 ps above and
+  25 ps below flat timing; the top's between +2.4 ps (shift-mode scan_in
+  hold at FF) and -4.4 ps (adc_data setup at SS), the slice's between
+  +0.7 and -0.5 ps (``runs/r24_model_ports.txt``; r23: +0.8 and -6.1 ps,
+  and the same slice figures).
+- ``view-hold``: no violation hidden or added in either mode (6,780
+  functional and 6,580 shift-mode endpoints at FF). The top's registers
+  fed from its ports read 9.5 ps more slack through the views in the
+  functional mode and 7.9 ps in the shift mode (r23: 9.5 and 8.2 ps),
+  which the 15 ps pre-passes of design review D2 cover
+  (``runs/r24_view_hold.txt``).
+- ``clock-regions``: at SS, dsp_clk's regions arrive between 314.0 ps
+  (the capture region's SRAM clock pins) and 376.2 ps, each slice with a
+  skew of 28.4 ps, and cfg_clk between 347.6 and 365.0 ps; in the shift
+  mode scan_clk arrives about 226 ps after dsp_clk
+  (``runs/r24_clock_regions.txt``).
+- ``worst-paths``: the top's worst setup path at SS is the tap engine's
+  ``g_component[3].arrived[51]_reg`` into ``gradient[24]_reg``, 22 stages
+  (+17.6 ps), and the loop's spine from the slices' ``perr_data`` into the
+  four-way sum has +35.6 ps (r22: +68.4 ps). The slice's worst is an FFE
+  Booth digit register into the next lane's sum (+17.4 ps). The top's
+  worst hold at FF is ``dec_data[31]_reg`` into the tap engine's
+  ``word_valid_delay[1]_reg`` scan input (+4.9 ps)
+  (``runs/r24_worst_paths.txt``).
+- ``loop-freq-paths``: 32 endpoints, setup +621.7 ps at SS and hold
+  +32.3 ps at FF, with the loop's and cfg's clocks 2.1 to 15.0 ps apart at
+  SS and -0.5 to 8.8 ps at FF (``runs/r24_loop_freq_paths.txt``).
 
 Not done or not checked
 -----------------------
 
-- r24's hand-off targets were still running when release 2.0 was
-  declared, and their results are not in this record.
+- r24's hand-off targets ran in a later session than the rest of r24
+  (run h06, above), so r24 is one run in every step but that one.
 - r23 is not one uninterrupted run (see Run r23).
 - The fix was judged by sign-off's drop analysis on t10 and by the rail
   via check. No analysis looked for other rails fed from far away on

@@ -119,3 +119,4 @@ slice's core or the top's die.
    v14, top, c23a153, "signoff run --release of walnut_rx_eco on r24's build: PASS (32); release 2.0 declared on v13 and v14", +17.6, 0, +4.9 (FF), 0, 0, "13,777", "58,071", "Clean run r23 and trial t10: the top's drop along the slices"
    f04, "top, slice", 1d4ec70, "tests/formal/run.sh on release 2.0's RTL: proof B failed (its harness left the taps' new test_mode input undriven); the rest as expected", --, --, --, --, --, --, --, Mutant survivors
    f05, "top, slice", 6483f83, "tests/formal/run.sh with proof B on release 2.0's gated tap registers and survivor 101: 4 proofs PASS, taps3_base PASS (120 steps), 5 variants FAIL as they must", --, --, --, --, --, --, --, Mutant survivors
+   h06, "top, slice", c23a153, "the hand-off steps of r24's make signoff, stopped by a session end, run again in its clone and build: make handoff, model-ports, view-hold, clock-regions, worst-paths with TOP_DESIGN=walnut_rx_eco, and loop-freq-paths; 40 of 40 port groups within +2.4 and -4.4 ps of flat; no hold violation hidden or added; LOOP_FREQ +621.7 ps setup, +32.3 ps hold", +17.6, 0, +4.9 (FF), 0, 0, "13,777", "58,071", "Clean run r23 and trial t10: the top's drop along the slices"

@@ -52,7 +52,7 @@ v13 and v14, unless another run is named.
 | full-load power (sign-off, TT, workload) | none | 161.0 mW at the top (release 1.2: 177.63 mW) with 30.10 mW for each slice (34.28 mW; zero-delay activity, the SRAMs' from their typical-only Liberty; an estimate) | r24 |
 | slice outline and power (release 2.0's own targets) | 9,660 um2, 30.85 mW | 9,493 um2, 30.10 mW | r24 |
 | top hold buffers | at most 3,000, at most 800 launched by the slices | 2,491; 567 launched by the slices | r24 |
-| hand-off views against flat timing | 5 ps above to 25 ps below, every port group | not yet read on r24; on r23, whose slice is r24's: +0.8 to -6.1 ps in 40 of 40 groups (slice +0.7 to -0.5 ps) | r23 |
+| hand-off views against flat timing | 5 ps above to 25 ps below, every port group | top +2.4 to -4.4 ps, slice +0.7 to -0.5 ps, 40 of 40 groups; at FF no hold violation hidden or added by the views | r24 (h06) |
 | slice utilization | 62%, and 66% for release 2.0 (the specification, Sizes) | 74.2% after routing (66% at floorplan) | r24 |
 | channels between slices | at most 12 um | 10.008 um | r24 |
 | SLVT share | at most 32% per level | slice 9.10%, top 3.60% | r24 |
@@ -71,14 +71,12 @@ checks, and Releases.
 
 Release 2.0:
 
-- The specification's Sizes and Floorplan sections and the Integration
-  notes still give release 1.2's or trial a08's figures; r24's hand-off
-  targets (`model-ports`, `view-hold`,
-  `clock-regions`, `worst-paths`, `loop-freq-paths`) were still running
-  when release 2.0 was declared, and their results are not recorded.
 - r23 was killed by the end of a working session in the top's electrical
-  ECO and resumed from that stage in the same build; r24, on which the
-  release stands, ran in one piece.
+  ECO and resumed from that stage in the same build. r24, on which the
+  release stands, ran in one piece up to its hand-off views, where the end
+  of a working session stopped it after every sign-off and own check had
+  ended; its hand-off steps ran again in its build in the next session
+  (run h06) and passed.
 - The equivalence proofs are compositional: the slice's proof cuts out
   the FFE, rotator and gradient and ties them by what their own proofs
   show, the unit proofs assert at the edge at which the pipeline has
@@ -86,24 +84,17 @@ Release 2.0:
   is argued, not run. The slice is proved with `test_mode` low only; in
   test mode the new clock gates load the taps and snapshots every cycle,
   where release 1.2 held them.
-- Four new mutant survivors, with the testbench locked as release 1.2 has
-  it: at the top, a stuck bit in a rotator Booth digit that only inputs
-  with |y| of at least 128 reach (26), and shadow tap 1's gate opening in
-  every cycle (101), which the top's engine cannot show with two taps and
-  the slice's own bench catches; at the slice, shadow tap 1's gate opening
-  on a load of index 0 (95), which both benches hide because they load
-  index 1 last. Both levels still pass their mutant bars. The ECO's
-  configuration, whose draw differs, has two more at the top on release
-  1.2's unchanged top RTL (trial a08): SRAM 3's wrapper taking the macro's
-  output in every cycle instead of after a read (15), and the io region's
-  gate enable stuck open (107). The slice's release runs (v12, v13), whose
-  bench is the top's, also leave 8 (`grad_index_q[1]` stuck at 0) and
-  107 (shadow tap 1's gate enable with its index compare stuck at 1) at
-  the slice. Why the bench misses 15, 107 and 8 has not been analysed.
-- `make signoff` now also builds the hand-off views of the ECO'd top and
-  runs `model-ports`, `view-hold`, `clock-regions`, `worst-paths` and
-  `loop-freq-paths`. r23 ran them (resumed, see above); no release has
-  been built that way yet.
+- Mutant survivors of release 2.0's release runs, with the testbench
+  locked as release 1.2 has it (record "Mutant survivors", run f05): a
+  stuck bit in slice 0's rotator Booth digit that only inputs `y` of
+  magnitude 128 or more reach (top 26) is a miss of the bench, for which no
+  test was added. The other six change nothing at walnut_rx's ports, by
+  proofs in `tests/formal` that CI runs: shadow tap 1's gate opening at
+  either load (slice 95 and 107) or in every cycle (top 101), SRAM 3's
+  wrapper taking the macro's output in every cycle (top 15), the io
+  region's gate enable stuck open (top 107) and `grad_index_q[1]` stuck
+  at 0 (slice 8). The proofs cover the functional mode only. Both levels
+  pass their mutant bars.
 - The patch takes READ_ACCEPT as the resynthesized netlist does, clear of
   the ACCESS and READ_RESPONSE state bits, so that equivalence holds in
   every code of the one-hot state machine. A patch on the state bit alone
@@ -116,14 +107,11 @@ Release 2.0:
   M3 track beside it, so its load fell by 0.77 fF (record "LOOP_FREQ by
   functional ECO").
 
-- The top's worst setup paths are in the tap engine: in r20, before the
-  timing ECO's new margin, its row update, 20 stages from
-  `master_update[145]` (+6.1 to +7.5 ps at SS on four row registers); in
-  r22, `g_component[7].arrived[3]_reg` into its `gradient[25]_reg`, 18
-  stages (+20.4 ps; r21 +20.5 ps, r19 +16.3 ps). The loop's spine path,
-  from the slices' `perr_data` into the four-way sum, has +68.4 ps in r22
-  (r20 +68.1 ps, r19 +17.8 ps) with no spare stage for an arrival
-  register.
+- The top's worst setup paths are in the tap engine: in r24,
+  `g_component[3].arrived[51]_reg` into its `gradient[24]_reg`, 22 stages
+  (+17.6 ps; r22 +20.4 ps on the same kind of path). The loop's spine
+  path, from the slices' `perr_data` into the four-way sum, has +35.6 ps
+  in r24 (r22 +68.4 ps) with no spare stage for an arrival register.
 - The electrical ECO times the nets that it changes on their old
   extracted networks, which hid a hold miss of -4.3 ps in trial t12. A
   second pass now repairs on the extraction of the first pass's routed
@@ -148,7 +136,8 @@ Release 2.0:
   passed. The top now repairs its dsp_clk data inputs and the slices' scan
   inputs to 15 ps first, and since commit f3d7345 its own chains' first
   flops too (design review, D2). Flat timing of r23, built before that
-  commit, passed at +4.9 ps (functional) and +4.5 ps (shift) at FF. The
+  commit, passed at +4.9 ps (functional) and +4.5 ps (shift) at FF, and
+  r24's at +4.9 ps in both, with gaps of 9.5 and 7.9 ps (run h06). The
   margin covers the gaps measured so far, and nothing bounds them in
   general.
 - Sign-off reads one Liberty a corner, so through the slices it reads hold
@@ -161,11 +150,14 @@ Release 2.0:
   +2.4 / -3.3 ps band comes from it (integration notes, Views).
 - Some nets route far longer than estimated, which the electrical ECO
   repairs at the cost of another detailed route of about 21 minutes.
-- The block-wide skew is 74.3 ps (r18: 66.5 ps), within 100 ps.
-- The slice has 47,518 cells against the planned 29,000, even with two taps
-  (see the Sizes section of the specification). The sign-off limits of the
-  slice give 58,000 as its planned size, twice the specification's figure.
-- The top's two surviving mutants cannot be seen at walnut_rx's ports with
+- The block-wide skew is 62.2 ps in r24 (release 1.2: 74.5 ps), within
+  100 ps, and the skew inside a slice 28.4 ps (16.2 ps), within 80 ps,
+  since the slice's own clock gates put gated branches in its tree.
+- The slice has 42,518 cells after synthesis (release 1.2: 47,518) against
+  the planned 29,000, even with two taps (see the Sizes section of the
+  specification). The sign-off limits of the slice give 58,000 as its
+  planned size, twice the specification's figure.
+- Release 1.2's surviving mutants cannot be seen at walnut_rx's ports with
   two taps (run s08, proofs in `tests/formal`). The slice's two are caught by
   its own bench (run s09), which counts for its mutants and coverage checks
   but not at a release.
@@ -232,8 +224,9 @@ make view-hold                    # hold at FF through the slices' views against
 make handoff TOP_DESIGN=walnut_rx_eco   # the same five for the ECO'd top, into build/handoff_eco and build/targets_eco
 ```
 
-`make signoff` took 3 h 32 min on 15 cores in r22, without the hand-off and
-its reports, which took about 30 minutes by hand (h05). How each level is
+`make signoff` took 2 h 52 min on 15 cores in r24 up to the end of its own
+checks, and its hand-off views and their reports 39 minutes more (run
+h06, in the next session; see Open items). How each level is
 built, the own checks that `make signoff` runs besides the sign-off command,
 and the scripts that serve the run records are described in the Flow and
 checks document in `doc/`.
