@@ -27,8 +27,9 @@ the slice is 9,493 um2 at 30.10 mW against the release's targets of 9,660
 um2 and 30.85 mW (release 1.2: 11,371 um2 and 34.28 mW), and the top's die
 58,071 um2 at 161.0 mW (67,791 um2 and 177.63 mW). The first clean run,
 r23, failed the top's drop on a grid fault that is now fixed (design
-review, D4). The releases, their commits and runs are in the Releases
-document in `doc/`.
+review, D4). Release 1.2 stays buildable: `make signoff` at its commit
+368a8f3 rebuilds it, as its clean run r22 did. The releases, their commits
+and runs are in the Releases document in `doc/`.
 
 The figures below are those of release 2.0, run r24 and its release runs
 v13 and v14, unless another run is named.
@@ -202,7 +203,7 @@ removed, which must fail (`tests/rail_vias_test.tcl`), the top's
 synthesis, `signoff run --early` on each level, and the lock, design and
 bench checks of the ECO's configuration on the patched copy of the sources
 (`make eco-source`), and closes with a line `N passed, N failed`. It takes
-about 15 minutes on 15 cores (9 min 52 s at commit b0fe19e, 12 passed, beside a flow run).
+about 15 minutes on 15 cores (10 min 23 s at commit 9c6c32b, 13 passed).
 
 ## Building and sign-off
 
