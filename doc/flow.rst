@@ -81,7 +81,11 @@ IR drop          ``ir-targets``            the drops of both levels added per ra
 
 ``targets/clock_paths_test.tcl`` tries the clock path rule on good and bad
 made-up paths in CI, and ``make equivalence`` (also in CI) proves the slice
-and its rewritten units equal to release 1.2's.
+and its rewritten units equal to release 1.2's. ``tests/formal/run.sh``
+(in CI, about 8 minutes on one core) proves that the mutant survivors of
+releases 1.2 and 2.0 that no test can catch change nothing at walnut_rx's
+ports in the functional mode, and expects five variants of its harnesses,
+each with a fault that does show, to fail (record "Mutant survivors").
 
 Report scripts
 --------------
@@ -91,8 +95,7 @@ the ten worst setup paths at SS and hold paths at FF of each level and mode.
 ``targets/hold_buffers.tcl`` counts the top's hold buffers by the endpoints
 that they delay, and ``targets/hold_endpoints.tcl`` with
 ``targets/hold_tables.tcl`` compares each endpoint's hold at global routing
-and after extraction. ``tests/formal/run.sh`` runs the proofs behind the
-top's two surviving mutants of run s08 (about 20 minutes). ``make view-hold`` and
+and after extraction. ``make view-hold`` and
 ``make model-ports`` fail where views and flat timing part by more than their
 bands. ``make unit-report`` and ``make unit-power`` give the slice's area and
 power by unit.
