@@ -240,20 +240,20 @@ same at TAPS = 3, which must fail) added to its list; ``taps3_base`` (as
 written at TAPS = 3, bounded to 120 steps, which must pass) was then run
 alone with ``sby`` and added to the list too:
 
-================= ========== =============== ==========================
-harness           expected   result          time
-================= ========== =============== ==========================
-proof_sram (A)    PASS       PASS            223 s
-proof_taps (B, C) PASS       PASS            136 s
-proof_taps_101    PASS       PASS            22 s
-proof_io (D)      PASS       PASS            49 s
-taps3_base        PASS       PASS (120 steps) under 1 s
-sanity_sram       FAIL       FAIL, step 69   9 s
-stretch_sram      FAIL       FAIL, step 71   9 s
-sanity_taps       FAIL       FAIL, step 75   2 s
-taps3_run         FAIL       FAIL, step 75   2 s
-taps3_run_101     FAIL       FAIL, step 75   2 s
-================= ========== =============== ==========================
+================== ========= ================= ==========
+harness            expected  result            time
+================== ========= ================= ==========
+proof_sram (A)     PASS      PASS              223 s
+proof_taps (B, C)  PASS      PASS              136 s
+proof_taps_101     PASS      PASS              22 s
+proof_io (D)       PASS      PASS              49 s
+taps3_base         PASS      PASS (120 steps)  under 1 s
+sanity_sram        FAIL      FAIL, step 69     9 s
+stretch_sram       FAIL      FAIL, step 71     9 s
+sanity_taps        FAIL      FAIL, step 75     2 s
+taps3_run          FAIL      FAIL, step 75     2 s
+taps3_run_101      FAIL      FAIL, step 75     2 s
+================== ========= ================= ==========
 
 ``taps3_base`` passes in under a second because its two copies are the
 same logic and Yosys merges them; it shows that the TAPS = 3 harness does
