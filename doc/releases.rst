@@ -107,3 +107,6 @@ Its hand-off views and their reports, the last steps of ``make signoff``,
 were stopped by the end of r24's working session and ran again in its
 build in the next (run h06): every port group of both levels lies within
 2.4 ps above and 4.4 ps below flat timing.
+The clean run r25 at commit 8699273, whose design sources, scripts and
+constraints are c23a153's, repeated r24 byte for byte in one piece, its
+hand-off included, and passed the release runs v15 and v16.

@@ -369,11 +369,52 @@ passed, in 39 minutes (13 of them for the views):
   +32.3 ps at FF, with the loop's and cfg's clocks 2.1 to 15.0 ps apart at
   SS and -0.5 to 8.8 ps at FF (``runs/r24_loop_freq_paths.txt``).
 
+Clean run r25: r24 again, in one piece
+--------------------------------------
+
+Since r24's hand-off steps had run in a later session, ``make signoff``
+was run once more at commit 8699273, whose design sources, scripts and
+constraints are c23a153's (the commits between change documents, records,
+the mutant survivor proofs and CI), in a clone of its own with an empty
+build folder at 8 threads, from 20:31 to 23:53 (3 h 22 min), with no
+interruption. It ended with exit status 0:
+
+=============================== ========== ===============================
+step                            ended at   result
+=============================== ========== ===============================
+walnut_slice to GDS             21:00      0 violations
+walnut_slice timing views       21:10      three corners
+sign-off, walnut_slice          beside top SIGNOFF PASS (27 passed, lock
+                                           compared)
+walnut_rx to GDS                22:20      0 violations
+functional ECO, to GDS          22:39      64 cells
+sign-off, walnut_rx_eco         22:57      SIGNOFF PASS (31 passed)
+own checks                      23:13      OWN CHECKS PASS
+hand-off views and reports      23:53      every target passed
+=============================== ========== ===============================
+
+Every result equals r24's byte for byte: the slice's synthesized
+netlist, placement, GDS, DEF, netlist, LEF and timing views, the top's
+GDS, DEF and netlist before and after the ECO, and all 72 files of the
+hand-off folder but its logs, where the six SPEF files differ only in
+their date lines. Both sign-off runs reported r24's figures, so
+``runs/signoff.csv`` was written unchanged, and the reports of
+``model-ports``, ``view-hold``, ``clock-regions``, ``worst-paths`` and
+``loop-freq-paths`` equal h06's apart from the dates of their input
+files. So one uninterrupted clean run gives every figure of release 2.0.
+
+``signoff run --release`` on r25's build, in its clone, each with its own
+output folder, from 00:00 the next day: walnut_slice (run v15, 4
+threads) SIGNOFF PASS with 28 checks passed, and walnut_rx_eco (run v16,
+8 threads) SIGNOFF PASS with 32 checks passed, ``record`` among them, in
+21 minutes. The mutant survivors were r24's (record "Mutant survivors").
+
 Not done or not checked
 -----------------------
 
 - r24's hand-off targets ran in a later session than the rest of r24
-  (run h06, above), so r24 is one run in every step but that one.
+  (run h06, above), so r24 is one run in every step but that one; r25
+  repeated all of r24 in one piece.
 - r23 is not one uninterrupted run (see Run r23).
 - The fix was judged by sign-off's drop analysis on t10 and by the rail
   via check. No analysis looked for other rails fed from far away on

@@ -120,3 +120,7 @@ slice's core or the top's die.
    f04, "top, slice", 1d4ec70, "tests/formal/run.sh on release 2.0's RTL: proof B failed (its harness left the taps' new test_mode input undriven); the rest as expected", --, --, --, --, --, --, --, Mutant survivors
    f05, "top, slice", 6483f83, "tests/formal/run.sh with proof B on release 2.0's gated tap registers and survivor 101: 4 proofs PASS, taps3_base PASS (120 steps), 5 variants FAIL as they must", --, --, --, --, --, --, --, Mutant survivors
    h06, "top, slice", c23a153, "the hand-off steps of r24's make signoff, stopped by a session end, run again in its clone and build: make handoff, model-ports, view-hold, clock-regions, worst-paths with TOP_DESIGN=walnut_rx_eco, and loop-freq-paths; 40 of 40 port groups within +2.4 and -4.4 ps of flat; no hold violation hidden or added; LOOP_FREQ +621.7 ps setup, +32.3 ps hold", +17.6, 0, +4.9 (FF), 0, 0, "13,777", "58,071", "Clean run r23 and trial t10: the top's drop along the slices"
+   r25, slice, 8699273, "clean make signoff in one piece (3 h 22 min, hand-off included): r24's slice byte for byte; sign-off PASS (27, lock compared)", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "Clean run r23 and trial t10: the top's drop along the slices"
+   r25, top, 8699273, "clean make signoff in one piece: r24's top, ECO'd top and hand-off files byte for byte; walnut_rx_eco sign-off PASS (31); own checks PASS; every hand-off target passed with h06's reports", +17.6, 0, +4.9 (FF), 0, 0, "13,777", "58,071", "Clean run r23 and trial t10: the top's drop along the slices"
+   v15, slice, 8699273, "signoff run --release on r25's build: PASS (28)", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "Clean run r23 and trial t10: the top's drop along the slices"
+   v16, top, 8699273, "signoff run --release of walnut_rx_eco on r25's build: PASS (32)", +17.6, 0, +4.9 (FF), 0, 0, "13,777", "58,071", "Clean run r23 and trial t10: the top's drop along the slices"

@@ -27,7 +27,10 @@ the slice is 9,493 um2 at 30.10 mW against the release's targets of 9,660
 um2 and 30.85 mW (release 1.2: 11,371 um2 and 34.28 mW), and the top's die
 58,071 um2 at 161.0 mW (67,791 um2 and 177.63 mW). The first clean run,
 r23, failed the top's drop on a grid fault that is now fixed (design
-review, D4). Release 1.2 stays buildable: `make signoff` at its commit
+review, D4). The clean run r25, `make signoff` at commit 8699273 (whose
+design sources, scripts and constraints are c23a153's), repeated r24
+byte for byte in one piece, hand-off targets included, and its release
+runs v15 and v16 passed too. Release 1.2 stays buildable: `make signoff` at its commit
 368a8f3 rebuilds it, as its clean run r22 did. The releases, their commits
 and runs are in the Releases document in `doc/`.
 
@@ -77,7 +80,7 @@ Release 2.0:
   release stands, ran in one piece up to its hand-off views, where the end
   of a working session stopped it after every sign-off and own check had
   ended; its hand-off steps ran again in its build in the next session
-  (run h06) and passed.
+  (run h06) and passed, and r25 then repeated all of r24 in one piece.
 - The equivalence proofs are compositional: the slice's proof cuts out
   the FFE, rotator and gradient and ties them by what their own proofs
   show, the unit proofs assert at the edge at which the pipeline has
@@ -225,9 +228,8 @@ make view-hold                    # hold at FF through the slices' views against
 make handoff TOP_DESIGN=walnut_rx_eco   # the same five for the ECO'd top, into build/handoff_eco and build/targets_eco
 ```
 
-`make signoff` took 2 h 52 min on 15 cores in r24 up to the end of its own
-checks, and its hand-off views and their reports 39 minutes more (run
-h06, in the next session; see Open items). How each level is
+`make signoff` took 3 h 22 min on 15 cores in r25, hand-off views and
+their reports included. How each level is
 built, the own checks that `make signoff` runs besides the sign-off command,
 and the scripts that serve the run records are described in the Flow and
 checks document in `doc/`.
