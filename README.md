@@ -104,8 +104,9 @@ Release 2.0:
   every code of the one-hot state machine. A patch on the state bit alone
   is the same design in every reachable state, and failed equivalence
   (trial e02).
-- The top's worst hold path at FF, `access_word[2]_reg` into SRAM 3, lost
-  1.4 ps in the shift mode in e03 (+3.3 ps). Its cells and wires are
+- In release 1.2 the top's worst hold path at FF, `access_word[2]_reg`
+  into SRAM 3, lost 1.4 ps in the shift mode in e03 (+3.3 ps); in r24 the
+  worst is `dec_data[31]_reg` into a tap engine scan input (+4.9 ps). Its cells and wires are
   unchanged, but `axi_araddr[2]`'s buffered net, which the patch's address
   decode joins and the ECO routes again whole, no longer runs on the next
   M3 track beside it, so its load fell by 0.77 fF (record "LOOP_FREQ by
