@@ -101,8 +101,8 @@ assign read_memory = axi_araddr[13];
 assign write_held = write_arm & dsp_reset;
 assign read_held = read_memory & dsp_reset;
 
-assign access_request = (state == WRITE_ACCEPT && write_arm)
-                      || (state == READ_ACCEPT && read_memory && !capture_busy);
+assign access_request = (state == WRITE_ACCEPT && axi_awvalid && axi_wvalid && write_arm)
+                      || (state == READ_ACCEPT && axi_arvalid && read_memory && !capture_busy);
 
 // Register read data
 always @(*) begin
@@ -153,10 +153,16 @@ always @(posedge clk) begin
                 end
             end
 
+            // The accept states act only at a handshake. A master in a cfg
+            // reset drops its valids before the synchronized reset masks
+            // the readies, and a request withdrawn so is not served.
             WRITE_ACCEPT: begin
                 axi_awready_q <= 1'b0;
                 axi_wready_q <= 1'b0;
-                if (write_arm) begin
+                if (!(axi_awvalid && axi_wvalid)) begin
+                    state <= IDLE;
+                end
+                else if (write_arm) begin
                     state <= ACCESS;
                     access_read <= 1'b0;
                 end
@@ -169,7 +175,10 @@ always @(posedge clk) begin
 
             READ_ACCEPT: begin
                 axi_arready_q <= 1'b0;
-                if (read_memory && !capture_busy) begin
+                if (!axi_arvalid) begin
+                    state <= IDLE;
+                end
+                else if (read_memory && !capture_busy) begin
                     state <= ACCESS;
                     access_read <= 1'b1;
                     access_slice <= axi_araddr[12:11];
@@ -235,7 +244,7 @@ always @(posedge clk) begin
         tap_period <= 10'd64;
         mu <= 5'd1;
     end
-    else if (state == WRITE_ACCEPT) begin
+    else if (state == WRITE_ACCEPT && axi_awvalid && axi_wvalid) begin
         case (axi_awaddr[13:2])
             CTRL: begin
                 run <= axi_wdata[0];

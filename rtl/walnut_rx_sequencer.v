@@ -1,8 +1,10 @@
 // RUN sequencer and regional gate enables.
 // Setting RUN opens every gate at once and unmasks adc_valid two cycles
 // later. Clearing RUN masks adc_valid at once and closes the gates 32 cycles
-// later, after the pipeline, the gradient pipeline and any tap sweep have
-// drained. A dsp reset forces every gate open so that every region sees it.
+// later, once the pipeline and the gradient pipeline have drained. A tap
+// sweep still under way then stops with the gates and finishes after the
+// next RUN set. A dsp reset forces every gate open so that every region sees
+// it.
 
 module walnut_rx_sequencer (
     input  wire       clk,
