@@ -6,7 +6,8 @@
 # old one ORed with
 #
 #   load and integral[min(k, 23)]
-#   load = READ_ACCEPT and araddr[13:2] == 6 and not cfg_reset and not dsp_reset
+#   load = READ_ACCEPT and arvalid and araddr[13:2] == 6 and not cfg_reset
+#          and not dsp_reset
 #
 # where READ_ACCEPT also excludes the ACCESS and READ_RESPONSE state bits, as
 # in the resynthesized netlist (see the decode below).
@@ -129,6 +130,7 @@ set access_n [pin_net "u_axi.state\[$state_bit(access)\]_reg" QN]
 set response_n [pin_net "u_axi.state\[$state_bit(read_response)\]_reg" QN]
 set cfg_reset_n [nearest_net [pin_net cfg_reset_reg QN] $decode_x $decode_y]
 set dsp_reset_n [nearest_net [pin_net dsp_reset_reg QN] $integral_x $integral_y]
+set read_valid [nearest_net [[$block findBTerm axi_arvalid] getNet] $decode_x $decode_y]
 for {set bit 2} {$bit <= 13} {incr bit} {
     set address($bit) [nearest_net [[$block findBTerm "axi_araddr\[$bit\]"] getNet] $decode_x $decode_y]
 }
@@ -184,9 +186,14 @@ set cell [patch_cell loop_freq_qualify AND5x1_ASAP7_75t_L $near]
 set all_zero [patch_net loop_freq_qualify]
 connect $cell [list A [lindex $zeros 0] B [lindex $zeros 1] C [lindex $zeros 2] D $access_n E $response_n Y $all_zero]
 
-set cell [patch_cell loop_freq_state NOR2x1_ASAP7_75t_L $near]
+# READ_ACCEPT loads axi_rdata only at its handshake
+set cell [patch_cell loop_freq_valid_n INVx1_ASAP7_75t_L $near]
+set read_valid_n [patch_net loop_freq_valid_n]
+connect $cell [list A $read_valid Y $read_valid_n]
+
+set cell [patch_cell loop_freq_state NOR3x1_ASAP7_75t_L $near]
 set state_low [patch_net loop_freq_state]
-connect $cell [list A $state_n B $address(2) Y $state_low]
+connect $cell [list A $state_n B $address(2) C $read_valid_n Y $state_low]
 
 set cell [patch_cell loop_freq_select AND5x1_ASAP7_75t_L $near]
 set select [patch_net loop_freq_select]
