@@ -67,7 +67,7 @@ Registers
 
 Registers are on cfg_clk and are cleared by cfg_rst_n alone, except
 ``CAP_STATUS``, which only both resets together clear. Addresses are byte
-addresses of 32-bit words.
+addresses of 32-bit words, and bits 1:0 of an address are ignored.
 
 ======= ============ ==== ================================================================
 address name         type fields (reset value)
@@ -88,39 +88,53 @@ other address below 0x2000 reads as 0 with OKAY and ignores writes.
 
 * ``STATUS.DSP_RESET`` is 1 while the dsp side is held in reset.
   ``STATUS.RUNNING`` is 1 from the cycle in which RUN opens the gates until
-  the sequencer has closed them again.
+  the sequencer has closed them again. It is undefined while ``DSP_RESET``
+  reads 1, because the dsp reset forces the gates open and resets the
+  sequencer.
 * ``CAP_STATUS.BUSY`` is 1 from an accepted arm until the capture ends.
   ``DONE`` is 1 when the last capture wrote all 256 words, ``CUT`` when it
   ended early (RUN cleared, a dsp reset, or an arm with RUN clear). ``COUNT``
   is the number of words written so far by the current or last capture. An
-  arm clears ``DONE``, ``CUT`` and ``COUNT``.
+  arm clears ``DONE``, ``CUT`` and ``COUNT``. Like ``STATUS``, ``CAP_STATUS``
+  is sampled in the dsp cycle that ends at the read's handshake.
 * ``LOOP_FREQ`` shows the carrier-phase loop's integral register ``I``, which
   is its estimate of the carrier frequency offset (see Frequency estimate
-  below). It is a signed value, and bits 31:24 repeat its sign. Writes to it
-  are ignored with OKAY.
+  below). It is a signed value, and bits 31:24 repeat its sign.
+* Writes to ``STATUS``, ``CAP_STATUS`` and ``LOOP_FREQ`` are ignored with
+  OKAY.
 * A change of ``IQ_SWAP`` reaches the output register within two dsp cycles.
-  ``KP``, ``KI``, ``TAP_PERIOD``, ``MU`` and ``CAP_MODE`` are read by the dsp
-  side in every cycle. They are meant to be set while RUN is clear.
+  ``KP``, ``KI``, ``TAP_PERIOD`` and ``MU`` are used from the first dsp edge
+  after the write's handshake, and are meant to be set while RUN is clear.
+  ``CAP_MODE`` must not change while a capture is busy.
 
 AXI4-Lite behaviour
 -------------------
 
 The port serves one transaction at a time. A write needs both its address and
 its data, and ``axi_awready`` and ``axi_wready`` rise together for one cycle.
-A read answers with ``axi_rvalid`` one cycle after ``axi_arready`` for a
-register, and after a few dsp cycles for a memory. ``axi_rdata`` and
-``axi_rresp`` are zero while ``axi_rvalid`` is low, and ``axi_bresp`` is zero
-while ``axi_bvalid`` is low. A register write takes effect in the cycle of its
-handshake, and a read accepted in any later cycle returns the new value.
+A write is answered with ``axi_bvalid`` one cycle after ``axi_awready``, and a
+register read with ``axi_rvalid`` one cycle after ``axi_arready``. A memory
+read or an arm, which goes to the dsp side, is answered three cfg cycles after
+its handshake. The port acts on an access only at the edge of its handshake,
+so a request whose valids fall while its readies are high is not served.
+``axi_rdata`` and ``axi_rresp`` are zero while ``axi_rvalid`` is low, and
+``axi_bresp`` is zero while ``axi_bvalid`` is low. A register write takes
+effect in the cycle of its handshake, and a read accepted in any later cycle
+returns the new value.
 
 Where requests meet on one address or resource the outcome is fixed:
 
-============================================= ========================================================
+============================================= ==========================================================
 case                                          outcome
-============================================= ========================================================
-write and read pending in the same cycle      the write is served first
+============================================= ==========================================================
+write and read pending in the same cycle      the write is served first. The port chooses at the cfg
+                                              edge before it raises a ready, and there a write counts
+                                              only with both its address and its data valid. A read
+                                              chosen alone keeps its turn if a write completes in the
+                                              read's handshake cycle.
 memory write                                  SLVERR, nothing written
-memory read while a capture is busy           SLVERR at once, ``axi_rdata`` 0
+memory read while a capture is busy           SLVERR one cycle after ``axi_arready``, as for a
+                                              register, with ``axi_rdata`` 0
 memory read while RUN is clear                served: the capture gate opens for the read
 arm while a memory read is in progress        waits for the read (one transaction at a time)
 arm while a capture is busy                   OKAY, ignored; the running capture goes on
@@ -128,16 +142,27 @@ arm while RUN is clear                        OKAY; the capture ends at once wit
 RUN cleared during a capture                  the capture ends with ``CUT`` and its ``COUNT``
 dsp reset alone during a capture              the capture ends with ``CUT`` and its ``COUNT``
 dsp reset alone with no capture busy          ``CAP_STATUS`` keeps the last capture's status
-both resets together                          ``CAP_STATUS`` clears
-new memory read or arm during a dsp reset     not accepted until the dsp reset has ended
-memory read or arm accepted before a dsp      completed with SLVERR (and ``axi_rdata`` 0)
-reset that asserts before it is answered
+both resets together                          both pins low together for at least 8 dsp cycles clear
+                                              ``CAP_STATUS``. After a shorter overlap, or when one pin
+                                              falls before the other domain's own reset has ended, it
+                                              may clear or not.
+new memory read or arm during a dsp reset     held when the dsp reset is asserted at the cfg edge at
+                                              which the port chooses the access (the edge before the
+                                              handshake), which is from the third dsp edge after
+                                              ``dsp_rst_n`` falls. One chosen earlier is accepted and
+                                              completed with SLVERR. A read presented behind a held
+                                              arm waits with it.
+memory read or arm accepted before a dsp      completed with SLVERR (and ``axi_rdata`` 0). After such
+reset that asserts before it is answered      an arm, ``CAP_STATUS`` shows either its status from
+                                              before the arm or a capture cut short.
 register access during a dsp reset            served as usual
-any access during a cfg reset                 not accepted; every ``axi_*`` output is low
+any access during a cfg reset                 not accepted. Every ``axi_*`` output is low from the
+                                              third cfg edge after ``cfg_rst_n`` falls until the
+                                              block's reset ends.
 RUN set while the gates are closing           the closing is cancelled, and ``adc_valid`` is
                                               unmasked two cycles after RUN is seen
 ``TAP_PERIOD`` below the 19-cycle sweep       the period is the sweep; a value of 0 acts as 1
-============================================= ========================================================
+============================================= ==========================================================
 
 Frequency estimate
 ------------------
@@ -193,14 +218,18 @@ Resets at the ports
 -------------------
 
 A reset pin must be held low for at least 8 dsp_clk cycles (``dsp_rst_n``) or
-4 cfg_clk cycles (``cfg_rst_n``). The block's own reset ends four clock edges
-of its domain after the pin rises. An AXI access presented in the first cycle
-after ``cfg_rst_n`` rises, or a memory read or arm presented in the first
-cycle after ``dsp_rst_n`` rises, is held until the block's reset has ended,
-and is then served as in normal operation. A register access during a dsp
-reset, and in the cycles after its pin rises, is served at once. The first word on
-``adc_data`` that counts after a dsp reset is the one presented with
-``adc_valid`` once RUN is set and unmasked.
+4 cfg_clk cycles (``cfg_rst_n``). The registers of a domain take its reset
+from the third edge of its clock after the pin falls through the fourth after
+it rises, so a cfg reset clears RUN at the third cfg edge. ``dec_data``,
+``dec_valid`` and the ``axi_*`` outputs are undefined until both resets have
+been applied after power-up, and what this document states of them holds from
+then. An AXI access presented in the first cycle after ``cfg_rst_n`` rises, or
+a memory read or arm presented in the first cycle after ``dsp_rst_n`` rises,
+is held until the block's reset has ended, and is then served as in normal
+operation. A register access during a dsp reset, and in the cycles after its
+pin rises, is served at once. The first word on ``adc_data`` that counts after
+a dsp reset is the one presented with ``adc_valid`` once RUN is set and
+unmasked.
 
 Partition ports
 ---------------

@@ -322,10 +322,15 @@ raw byte is the 6-bit input sample of input symbol ``2k + s``, sign-extended.
 The slice selects the word and drives it on ``cap_data``, and the top only
 writes it.
 
-Software arms a capture while RUN is set. The next 256 qualified words go to
+Software arms a capture while RUN is set. An arm with its handshake at the
+edge that ends cycle ``h`` captures the qualified words from the word of cycle
+``h - 7`` on, which leaves stage 10 at the edge that ends cycle ``h + 3``, so
+words presented just before the arm are captured. 256 qualified words go to
 addresses 0 to 255 of every memory, skipping unqualified words. Clearing RUN,
 or a dsp reset, ends a capture early, and the status then says it is cut short
-and how many words were written. An arm while RUN is clear ends at once as cut
+and how many words were written. A capture cut by RUN writes last the word
+that leaves stage 10 at the edge of the RUN write's handshake. The qualified
+words still in the pipeline are decoded but not captured. An arm while RUN is clear ends at once as cut
 short with no words. A memory read while a capture is armed or running is
 answered at once with SLVERR, so a missing input can never hang the bus.
 Software polls the capture status instead, and can clear RUN to end the
@@ -590,13 +595,17 @@ Flat timing of both netlists reads the slices' own cells.
 RUN sequence and regional gates
 -------------------------------
 
-The RUN bit starts and stops the datapath. Setting it opens every regional
-gate at once, and two cycles later unmasks ``adc_valid`` at in_reg. Clearing
-it masks ``adc_valid`` at once, and the sequencer closes every regional gate
-32 cycles later, once the pipeline, the gradient pipeline and any tap sweep
-have drained. ``dec_valid`` is then low, so no stale word leaves while the
-gates are closed. A RUN that is set again during those 32 cycles cancels the
-close.
+The RUN bit starts and stops the datapath. The sequencer sees a RUN write at
+the first dsp edge after its handshake, S. Setting RUN opens every regional
+gate there, so the gated clocks run from S + 1, and in_reg takes
+``adc_valid`` unmasked from S + 2. Clearing RUN masks ``adc_valid`` from the
+first dsp edge after its handshake, X, and the sequencer closes every
+regional gate 32 cycles later, once the pipeline and the gradient pipeline
+have drained. The gated clocks take their last edge at X + 32.
+``dec_valid`` is then low, so no stale word leaves while the gates are
+closed. A tap sweep still under way then stops with the gates and finishes
+after the next RUN set, each index with ``MU`` as it stands when it is
+updated. A RUN that is set again during those 32 cycles cancels the close.
 
 While RUN is clear, a memory read opens the capture gate for the read and
 closes it 4 cycles after the read word is held. While the dsp reset is
@@ -634,8 +643,8 @@ cfg_rst_n    clears the configuration registers, the AXI port and  4 cfg_clk cyc
              after a RUN clear, but it is not reset
 ============ ===================================================== =================
 
-Every register of a handshake between the domains is cleared by either reset,
-and the dsp side of each handshake is always-on, so a reset of one side alone
+The request and acknowledge toggles of each handshake between the domains
+are cleared by either reset, and the dsp side of each handshake is always-on, so a reset of one side alone
 never loses or invents a transfer, even with the capture gate closed. No port
 accepts a transfer while the logic behind it is in reset. During a dsp reset
 the AXI port still serves the configuration registers, holds a new access to
