@@ -9,6 +9,12 @@
 // same in both copies. Every sample bit takes its own path from adc_data and
 // ovl_south_data to smp_data, so one free bit driven onto all of them covers
 // every value of every bit. dsp_rst_n keeps the interface's minimum length.
+// Both copies must also zero dec_data and dec_valid from the third dsp edge
+// of a dsp reset, from any power-up state. With MUT109, copy B's io gate
+// follows a copy of the sequencer's gate state with the reset inverted in
+// io_enable (top survivor 109 of run r26), and only that rule is asserted,
+// which it must fail: the mutant leaves the io region unreset when the
+// reset is seen from the first edge with the io enable low.
 module proof_io (
     input wire        dsp_rst_n, run, capture_access, adc_valid, iq_swap,
     input wire        sample_bit,
@@ -38,7 +44,27 @@ module proof_io (
   wire slice_clk, io_clk_a, io_clk_b;
   walnut_clock_gate u_gate_slice0 (.clk(dsp_clk), .enable(slice_enable[0]), .test_mode(1'b0), .gated_clk(slice_clk));
   walnut_clock_gate u_gate_io_a (.clk(dsp_clk), .enable(io_enable), .test_mode(1'b0), .gated_clk(io_clk_a));
+`ifdef MUT109
+  // The sequencer's gate state as walnut_rx_sequencer.v has it, with the
+  // reset inverted in io_enable (top survivor 109 of the AXI repair's run)
+  reg [5:0] drain_b;
+  reg       running_b, io_enable_b;
+  wire      open_next_b = run | (running_b & (drain_b != 6'd32));
+  always @(posedge dsp_clk) begin
+    if (dsp_reset) begin
+      running_b <= 1'b0;
+      drain_b <= 6'd0;
+    end
+    else begin
+      running_b <= open_next_b;
+      drain_b <= (run || !running_b) ? 6'd0 : drain_b + 6'd1;
+    end
+    io_enable_b <= !dsp_reset | open_next_b;
+  end
+  walnut_clock_gate u_gate_io_b (.clk(dsp_clk), .enable(io_enable_b), .test_mode(1'b0), .gated_clk(io_clk_b));
+`else
   walnut_clock_gate u_gate_io_b (.clk(dsp_clk), .enable(1'b1), .test_mode(1'b0), .gated_clk(io_clk_b));
+`endif
 
   wire [191:0] adc_data = {192{sample_bit}};
   wire [47:0]  ovl_south_data = {48{sample_bit}};
@@ -72,6 +98,15 @@ module proof_io (
   walnut_rx_output u_output_b (.clk(io_clk_b), .reset(dsp_reset), .iq_swap(iq_swap), .slice_dec_data({4{dec_b}}),
       .slice_dec_valid(valid_b[10]), .dec_data(dec_data_b), .dec_valid(dec_valid_b));
 
+  // From the third dsp edge of a dsp reset the outputs are zero, whatever
+  // the power-up state. The mutant (define MUT109) must fail this.
+  reg [1:0] reset_edges = 0;
+  always @(posedge dsp_clk) reset_edges <= !dsp_reset ? 2'd0 : (reset_edges == 2'd3 ? 2'd3 : reset_edges + 2'd1);
+`ifdef MUT109
+  always @* if (reset_edges == 2'd3) assert (dec_data_b == 32'd0 && !dec_valid_b);
+`else
+  always @* if (reset_edges == 2'd3) assert (dec_data_a == 32'd0 && !dec_valid_a && dec_data_b == 32'd0 && !dec_valid_b);
+
   always @* if (startup == 6'd63) begin
     // The ports agree, and so do the qualifiers that the slices take
     assert (dec_data_a == dec_data_b && dec_valid_a == dec_valid_b && north_a == north_b);
@@ -80,4 +115,5 @@ module proof_io (
     if (!dsp_clk && slice_enable[0] && smp_valid_a)
       assert (smp_a == smp_b);
   end
+`endif
 endmodule

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Proofs that the mutant survivors of releases 1.2 and 2.0 change nothing
-# at walnut_rx's ports (record "Mutant survivors"), and the variants
-# that must fail
+# at walnut_rx's ports (record "Mutant survivors"), the io region's reset
+# rule, and the variants that must fail
 set -u
 cd "$(dirname "$0")"
 out=../../build/formal
@@ -10,7 +10,8 @@ command -v sby > /dev/null || { echo "missing tool: sby"; echo "FORMAL FAIL"; ex
 
 # name and the status it must end with
 expected=(proof_sram PASS proof_taps PASS proof_taps_101 PASS proof_io PASS
-    taps3_base PASS sanity_sram FAIL stretch_sram FAIL sanity_taps FAIL taps3_run FAIL taps3_run_101 FAIL)
+    taps3_base PASS sanity_sram FAIL stretch_sram FAIL sanity_taps FAIL taps3_run FAIL taps3_run_101 FAIL
+    proof_io_109 FAIL)
 failed=0
 for ((index = 0; index < ${#expected[@]}; index += 2)); do
     name=${expected[index]}
