@@ -85,7 +85,10 @@ and its rewritten units equal to release 1.2's. ``tests/formal/run.sh``
 (in CI, about 8 minutes on one core) proves that the mutant survivors of
 releases 1.2 and 2.0 that no test can catch change nothing at walnut_rx's
 ports in the functional mode, and expects five variants of its harnesses,
-each with a fault that does show, to fail (record "Mutant survivors").
+each with a fault that does show, to fail (record "Mutant survivors"). It
+also proves that a dsp reset zeroes ``dec_data`` and ``dec_valid`` from its
+third edge whatever the power-up state, and expects the survivor that
+breaks this rule (top 109 of the repaired RTL's draw) to fail it.
 
 Report scripts
 --------------

@@ -124,3 +124,7 @@ slice's core or the top's die.
    r25, top, 8699273, "clean make signoff in one piece: r24's top, ECO'd top and hand-off files byte for byte; walnut_rx_eco sign-off PASS (31); own checks PASS; every hand-off target passed with h06's reports", +17.6, 0, +4.9 (FF), 0, 0, "13,777", "58,071", "Clean run r23 and trial t10: the top's drop along the slices"
    v15, slice, 8699273, "signoff run --release on r25's build: PASS (28)", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "Clean run r23 and trial t10: the top's drop along the slices"
    v16, top, 8699273, "signoff run --release of walnut_rx_eco on r25's build: PASS (32)", +17.6, 0, +4.9 (FF), 0, 0, "13,777", "58,071", "Clean run r23 and trial t10: the top's drop along the slices"
+   f06, top, 71ef6de, "tests/formal/run.sh with the io region's reset rule: proof_io PASS, proof_io_109 FAIL as it must; 11 of 11 as expected", --, --, --, --, --, --, --, "AXI port: requests withdrawn by a cfg reset, and clean run r26"
+   r26, slice, b06010e, "make signoff's steps from an empty build: release 2.0's slice figures; sign-off PASS (27)", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "AXI port: requests withdrawn by a cfg reset, and clean run r26"
+   v17, slice, b06010e, "signoff run --release on r26's build: PASS (28)", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "AXI port: requests withdrawn by a cfg reset, and clean run r26"
+   r26, top, b06010e, "the repaired AXI port, top laid out again; ECO 65 cells; walnut_rx_eco sign-off FAIL only on faults (a fault of the frozen bench did not build); own checks PASS; hand-off targets passed (views +0.6 / -2.0 ps)", +29.2, 0, +3.1 (FF), 0, 0, "13,683", "58,071", "AXI port: requests withdrawn by a cfg reset, and clean run r26"

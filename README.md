@@ -34,6 +34,20 @@ runs v15 and v16 passed too. Release 1.2 stays buildable: `make signoff` at its 
 368a8f3 rebuilds it, as its clean run r22 did. The releases, their commits
 and runs are in the Releases document in `doc/`.
 
+**Since release 2.0** the AXI port acts on a write, an arm or a memory read
+only at its handshake, so a request that a master withdraws as its cfg
+reset falls is not served (record "AXI port: requests withdrawn by a cfg
+reset, and clean run r26"). The top's RTL changed, so run r26 ran the steps
+of `make signoff` from an empty build at commit b06010e: the slice came out
+as release 2.0's (SIGNOFF PASS, and PASS with 28 checks in its release run
+v17), and the new top, with the same outline, took the `LOOP_FREQ` ECO with
+65 cells. Its sign-off failed only the `faults` check, on a fault of the
+frozen bench that no longer built beside the new bench test; with the fault
+mended, sign-off of walnut_rx_eco was run again on r26's build (see the
+record for its verdict). r26's top has +29.2 ps of setup at SS and +3.1 ps
+of hold at FF, 160.9 mW, its own checks passed, and its views lie within
++0.6 and -2.0 ps of flat timing. No release has been declared on it.
+
 The figures below are those of release 2.0, run r24 and its release runs
 v13 and v14, unless another run is named.
 
@@ -88,6 +102,16 @@ Release 2.0:
   is argued, not run. The slice is proved with `test_mode` low only; in
   test mode the new clock gates load the taps and snapshots every cycle,
   where release 1.2 held them.
+- The repaired RTL draws different top mutants: r26's sign-off at
+  walnut_rx_eco leaves 15, 26, 101, 105 (release 2.0's 15, 26, 101 and 107)
+  and a new one, 109: the dsp reset inverted in the io gate's enable. From
+  a power-up state in which the reset is seen from the first edge with that
+  enable register low, the io region is never clocked during the reset and
+  `dec_data` and `dec_valid` keep their power-up values. The bench starts
+  from zeros and cannot set that state, and the four-state reset check
+  passes on it too, so the bench misses it. A formal rule in
+  `tests/formal` (outputs zero from the third dsp edge of a dsp reset,
+  from any state) passes on the design and fails on the mutant.
 - Mutant survivors of release 2.0's release runs, with the testbench
   locked as release 1.2 has it (record "Mutant survivors", run f05): a
   stuck bit in slice 0's rotator Booth digit that only inputs `y` of
@@ -152,7 +176,8 @@ Release 2.0:
   while the top drives the slices' clock pins with BUFx12f buffers. Timed
   with BUFx12f, the slice's port groups read up to 2.7 ps above and 3.5 ps
   below flat timing (0.4 and 0.2 ps with BUFx4), and most of the top's
-  +2.4 / -3.3 ps band comes from it (integration notes, Views).
+  +2.4 / -4.4 ps band in release 2.0 (h06) comes from it (integration
+  notes, Views).
 - Some nets route far longer than estimated, which the electrical ECO
   repairs at the cost of another detailed route of about 21 minutes.
 - The block-wide skew is 62.2 ps in r24 (release 1.2: 74.5 ps), within
@@ -230,7 +255,9 @@ make handoff TOP_DESIGN=walnut_rx_eco   # the same five for the ECO'd top, into 
 ```
 
 `make signoff` took 3 h 22 min on 15 cores in r25, hand-off views and
-their reports included. How each level is
+their reports included. The withdrawn-request test and the faults that
+undo the repair are in `eco/reset_withdraw_bench.patch` and
+`signoff/walnut_rx_eco.toml`. How each level is
 built, the own checks that `make signoff` runs besides the sign-off command,
 and the scripts that serve the run records are described in the Flow and
 checks document in `doc/`.
