@@ -193,7 +193,8 @@ Release 2.0:
   but not at a release.
 - The scan simulation has zero delay, so it checks connectivity, clocking and
   the mode controls, not shift timing.
-- Repeated code: the functional ECO's route and repair scripts
+- Repeated code: the io reset rule's harness (`tests/formal/proof_io.sv`)
+  copies the sequencer's gate state for its mutant variant, and the functional ECO's route and repair scripts
   (`flow/func_eco_route.tcl`, `flow/func_eco_repair.tcl`) repeat the
   wire-removal steps of the electrical ECO's `flow/eco_route.tcl`, which is
   left as release 1.1 built it, and the picture scripts repeat the KLayout
