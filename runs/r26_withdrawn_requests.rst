@@ -102,8 +102,9 @@ bench at the frozen tests file, which has no ``test_withdrawn``, so the
 bench did not build, and a crash is no catch. The fault now also drops the
 calls of the new test (commit of this record). The two new faults,
 ``withdrawn_write_performed`` and ``withdrawn_read_performed``, were caught.
-Sign-off of walnut_rx_eco was started again on r26's build at 14:34 with
-the mended fault; its verdict is in the table of runs.
+Sign-off of walnut_rx_eco, started again on r26's build at 14:34 with the
+mended fault, gave SIGNOFF PASS with 31 checks passed (``faults`` 5 of 5)
+and wrote the same figures to ``runs/signoff.csv``.
 
 Figures of r26's ECO'd top against release 2.0 (r24), from sign-off and
 the hand-off reports:

@@ -128,3 +128,4 @@ slice's core or the top's die.
    r26, slice, b06010e, "make signoff's steps from an empty build: release 2.0's slice figures; sign-off PASS (27)", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "AXI port: requests withdrawn by a cfg reset, and clean run r26"
    v17, slice, b06010e, "signoff run --release on r26's build: PASS (28)", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "AXI port: requests withdrawn by a cfg reset, and clean run r26"
    r26, top, b06010e, "the repaired AXI port, top laid out again; ECO 65 cells; walnut_rx_eco sign-off FAIL only on faults (a fault of the frozen bench did not build); own checks PASS; hand-off targets passed (views +0.6 / -2.0 ps)", +29.2, 0, +3.1 (FF), 0, 0, "13,683", "58,071", "AXI port: requests withdrawn by a cfg reset, and clean run r26"
+   r26, top, fb5cada, "walnut_rx_eco sign-off again on r26's build with the mended fault: SIGNOFF PASS (31, faults 5 of 5)", +29.2, 0, +3.1 (FF), 0, 0, "13,683", "58,071", "AXI port: requests withdrawn by a cfg reset, and clean run r26"

@@ -41,10 +41,10 @@ reset, and clean run r26"). The top's RTL changed, so run r26 ran the steps
 of `make signoff` from an empty build at commit b06010e: the slice came out
 as release 2.0's (SIGNOFF PASS, and PASS with 28 checks in its release run
 v17), and the new top, with the same outline, took the `LOOP_FREQ` ECO with
-65 cells. Its sign-off failed only the `faults` check, on a fault of the
-frozen bench that no longer built beside the new bench test; with the fault
-mended, sign-off of walnut_rx_eco was run again on r26's build (see the
-record for its verdict). r26's top has +29.2 ps of setup at SS and +3.1 ps
+65 cells. Its first sign-off failed only the `faults` check, on a fault of the
+frozen bench that no longer built beside the new bench test; with that
+fault mended, sign-off of walnut_rx_eco on r26's build gave SIGNOFF PASS
+(31 passed). r26's top has +29.2 ps of setup at SS and +3.1 ps
 of hold at FF, 160.9 mW, its own checks passed, and its views lie within
 +0.6 and -2.0 ps of flat timing. No release has been declared on it.
 
