@@ -46,6 +46,8 @@ wire         io_clk;
 wire         loop_clk;
 wire         capture_clk;
 wire         dsp_reset;
+wire         access_reset;
+wire         access_reset_ahead;
 wire         cfg_reset;
 
 wire [3:0]   slice_enable;
@@ -162,16 +164,26 @@ walnut_clock_gate u_gate_capture (
 );
 
 // Reset synchronizers
+// The logic behind the AXI port's memory reads and arms (the request
+// crossing, the capture controller and the memories) takes the dsp reset
+// one edge after the rest of the dsp side, as access_reset. The port
+// chooses such an access one cfg cycle before its handshake, and holds it
+// while access_reset_ahead, the same reset two dsp edges earlier, is
+// asserted. So no handshake falls on an edge at which access_reset is.
 walnut_reset_sync u_dsp_reset_sync (
-    .clk   (dsp_root_clk),
-    .rst_n (dsp_rst_n),
-    .reset (dsp_reset)
+    .clk          (dsp_root_clk),
+    .rst_n        (dsp_rst_n),
+    .reset        (dsp_reset),
+    .reset_ahead  (access_reset_ahead),
+    .reset_behind (access_reset)
 );
 
 walnut_reset_sync u_cfg_reset_sync (
-    .clk   (cfg_root_clk),
-    .rst_n (cfg_rst_n),
-    .reset (cfg_reset)
+    .clk          (cfg_root_clk),
+    .rst_n        (cfg_rst_n),
+    .reset        (cfg_reset),
+    .reset_ahead  (),
+    .reset_behind ()
 );
 
 // RUN sequencer
@@ -347,7 +359,7 @@ walnut_rx_tap_engine u_tap_engine (
 // Capture
 walnut_rx_capture u_capture (
     .clk         (capture_clk),
-    .reset       (dsp_reset),
+    .reset       (access_reset),
     .cfg_reset   (cfg_reset),
     .run         (run),
     .cap_mode    (cap_mode),
@@ -370,7 +382,7 @@ walnut_rx_crossing u_crossing (
     .cfg_clk      (cfg_root_clk),
     .dsp_clk      (dsp_root_clk),
     .cfg_reset    (cfg_reset),
-    .dsp_reset    (dsp_reset),
+    .dsp_reset    (access_reset),
     .request      (access_request),
     .complete     (access_complete),
     .strobe       (access_strobe),
@@ -382,6 +394,7 @@ walnut_rx_axi u_axi (
     .clk             (cfg_root_clk),
     .reset           (cfg_reset),
     .dsp_reset       (dsp_reset),
+    .access_reset_ahead (access_reset_ahead),
     .axi_awaddr      (axi_awaddr),
     .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),

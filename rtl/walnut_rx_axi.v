@@ -2,13 +2,16 @@
 // One transaction is served at a time, and a write goes ahead of a read that
 // is pending in the same cycle. A memory read or an arm is passed to the dsp
 // side and answered when its acknowledge returns, or with SLVERR if a dsp
-// reset asserts first. While the dsp side is in reset such an access is held
-// before its handshake.
+// reset asserts first. Such an access is chosen one cfg cycle before its
+// handshake, and held there while access_reset_ahead is asserted: the logic
+// behind it takes the same reset two dsp edges later, so it is never in
+// reset at the handshake.
 
 module walnut_rx_axi (
     input  wire         clk,
     input  wire         reset,
     input  wire         dsp_reset,
+    input  wire         access_reset_ahead,
 
     // Byte lanes are ignored, and wdata only carries the register fields.
     // verilator lint_off UNUSEDSIGNAL
@@ -97,9 +100,10 @@ assign write_arm = (axi_awaddr[13:2] == CAP_CTRL) & axi_wdata[0];
 assign write_memory = axi_awaddr[13];
 assign read_memory = axi_araddr[13];
 
-// Accesses that need the dsp side wait for its reset to end
-assign write_held = write_arm & dsp_reset;
-assign read_held = read_memory & dsp_reset;
+// Accesses that need the dsp side wait for its reset to end. The choice is
+// registered, so the readies stay free of the bus inputs.
+assign write_held = write_arm & access_reset_ahead;
+assign read_held = read_memory & access_reset_ahead;
 
 assign access_request = (state == WRITE_ACCEPT && axi_awvalid && axi_wvalid && write_arm)
                       || (state == READ_ACCEPT && axi_arvalid && read_memory && !capture_busy);
