@@ -394,6 +394,7 @@ walnut_rx_axi u_axi (
     .clk             (cfg_root_clk),
     .reset           (cfg_reset),
     .dsp_reset       (dsp_reset),
+    .access_reset    (access_reset),
     .access_reset_ahead (access_reset_ahead),
     .axi_awaddr      (axi_awaddr),
     .axi_awvalid     (axi_awvalid),

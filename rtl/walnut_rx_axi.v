@@ -11,6 +11,7 @@ module walnut_rx_axi (
     input  wire         clk,
     input  wire         reset,
     input  wire         dsp_reset,
+    input  wire         access_reset,
     input  wire         access_reset_ahead,
 
     // Byte lanes are ignored, and wdata only carries the register fields.
@@ -93,6 +94,7 @@ wire        write_memory;
 wire        read_memory;
 wire        write_held;
 wire        read_held;
+wire        access_cut;
 wire [63:0] memory_word;
 wire [31:0] memory_half;
 
@@ -104,6 +106,7 @@ assign read_memory = axi_araddr[13];
 // registered, so the readies stay free of the bus inputs.
 assign write_held = write_arm & access_reset_ahead;
 assign read_held = read_memory & access_reset_ahead;
+assign access_cut = dsp_reset | access_reset;
 
 assign access_request = (state == WRITE_ACCEPT && axi_awvalid && axi_wvalid && write_arm)
                       || (state == READ_ACCEPT && axi_arvalid && read_memory && !capture_busy);
@@ -197,18 +200,22 @@ always @(posedge clk) begin
                 end
             end
 
+            // The request logic behind the access takes access_reset, one
+            // dsp edge after dsp_reset. While it clears, its acknowledge can
+            // differ from the one seen here for a dsp cycle, so either reset
+            // ends the access with SLVERR.
             ACCESS: begin
-                if (dsp_reset || access_complete) begin
+                if (access_cut || access_complete) begin
                     if (access_read) begin
                         state <= READ_RESPONSE;
                         axi_rvalid <= 1'b1;
-                        axi_rresp <= dsp_reset ? SLVERR : OKAY;
-                        axi_rdata <= dsp_reset ? 32'd0 : memory_half;
+                        axi_rresp <= access_cut ? SLVERR : OKAY;
+                        axi_rdata <= access_cut ? 32'd0 : memory_half;
                     end
                     else begin
                         state <= WRITE_RESPONSE;
                         axi_bvalid <= 1'b1;
-                        axi_bresp <= dsp_reset ? SLVERR : OKAY;
+                        axi_bresp <= access_cut ? SLVERR : OKAY;
                     end
                 end
             end

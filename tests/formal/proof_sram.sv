@@ -41,8 +41,9 @@ module proof_sram (
 `endif
   always @* if (startup < 6'd40) assume (!dsp_rst_n && !cfg_rst_n);
 
-  wire dsp_reset, cfg_reset;
-  walnut_reset_sync u_dsp_sync (.clk(dsp_clk), .rst_n(dsp_rst_n), .reset(dsp_reset));
+  wire dsp_reset, cfg_reset, access_reset, access_reset_ahead;
+  walnut_reset_sync u_dsp_sync (.clk(dsp_clk), .rst_n(dsp_rst_n), .reset(dsp_reset), .reset_ahead(access_reset_ahead),
+      .reset_behind(access_reset));
   walnut_reset_sync u_cfg_sync (.clk(cfg_clk), .rst_n(cfg_rst_n), .reset(cfg_reset));
 
   wire run, capture_access, capture_enable, capture_clk;
@@ -53,7 +54,7 @@ module proof_sram (
   walnut_clock_gate u_gate_capture (.clk(dsp_clk), .enable(capture_enable), .test_mode(1'b0), .gated_clk(capture_clk));
 
   wire access_request, access_complete, access_strobe;
-  walnut_rx_crossing u_crossing (.cfg_clk(cfg_clk), .dsp_clk(dsp_clk), .cfg_reset(cfg_reset), .dsp_reset(dsp_reset),
+  walnut_rx_crossing u_crossing (.cfg_clk(cfg_clk), .dsp_clk(dsp_clk), .cfg_reset(cfg_reset), .dsp_reset(access_reset),
       .request(access_request), .complete(access_complete), .strobe(access_strobe), .capture_open(capture_access));
 
   // Port A, which also drives the crossing
@@ -64,7 +65,8 @@ module proof_sram (
   wire [3:0]  a_kp, a_ki; wire [9:0] a_tap_period; wire [4:0] a_mu;
   wire [1:0]  a_access_slice; wire [7:0] a_access_word;
   wire [63:0] word_a, word_b;
-  walnut_rx_axi u_axi_a (.clk(cfg_clk), .reset(cfg_reset), .dsp_reset(dsp_reset),
+  walnut_rx_axi u_axi_a (.clk(cfg_clk), .reset(cfg_reset), .dsp_reset(dsp_reset), .access_reset(access_reset),
+      .access_reset_ahead(access_reset_ahead),
       .axi_awaddr(axi_awaddr), .axi_awvalid(axi_awvalid), .axi_awready(a_awready), .axi_wdata(axi_wdata),
       .axi_wvalid(axi_wvalid), .axi_wready(a_wready), .axi_bresp(a_bresp), .axi_bvalid(a_bvalid), .axi_bready(axi_bready),
       .axi_araddr(axi_araddr), .axi_arvalid(axi_arvalid), .axi_arready(a_arready), .axi_rdata(a_rdata),
@@ -81,7 +83,8 @@ module proof_sram (
   wire        b_iq_swap, b_cap_mode, b_access_read;
   wire [3:0]  b_kp, b_ki; wire [9:0] b_tap_period; wire [4:0] b_mu;
   wire [1:0]  b_access_slice; wire [7:0] b_access_word;
-  walnut_rx_axi u_axi_b (.clk(cfg_clk), .reset(cfg_reset), .dsp_reset(dsp_reset),
+  walnut_rx_axi u_axi_b (.clk(cfg_clk), .reset(cfg_reset), .dsp_reset(dsp_reset), .access_reset(access_reset),
+      .access_reset_ahead(access_reset_ahead),
       .axi_awaddr(axi_awaddr), .axi_awvalid(axi_awvalid), .axi_awready(b_awready), .axi_wdata(axi_wdata),
       .axi_wvalid(axi_wvalid), .axi_wready(b_wready), .axi_bresp(b_bresp), .axi_bvalid(b_bvalid), .axi_bready(axi_bready),
       .axi_araddr(axi_araddr), .axi_arvalid(axi_arvalid), .axi_arready(b_arready), .axi_rdata(b_rdata),
@@ -95,14 +98,14 @@ module proof_sram (
   wire cap_raw, busy, done, cut;
   wire [8:0] count;
   wire [255:0] unused_read_data;
-  walnut_rx_capture u_capture (.clk(capture_clk), .reset(dsp_reset), .cfg_reset(cfg_reset), .run(run),
+  walnut_rx_capture u_capture (.clk(capture_clk), .reset(access_reset), .cfg_reset(cfg_reset), .run(run),
       .cap_mode(cap_mode), .word_valid(word_valid), .cap_data(cap_data),
       .arm_strobe(access_strobe & ~a_access_read), .read_strobe(access_strobe & a_access_read),
       .read_slice(a_access_slice), .read_word(a_access_word), .cap_raw(cap_raw), .busy(busy), .done(done),
       .cut(cut), .count(count), .read_data(unused_read_data));
 
   // Slice 3's memory port, as walnut_rx_capture drives it (its lines 83, 88 and 89)
-  wire capture_write = busy & run & word_valid & ~dsp_reset;
+  wire capture_write = busy & run & word_valid & ~access_reset;
   wire read3 = access_strobe & a_access_read & (a_access_slice == 2'd3);
   wire chip_enable = capture_write | read3;
   wire write_enable = capture_write;
