@@ -626,3 +626,39 @@ fix of D1 brought in.
      - sign-off ``ir`` of ``walnut_rx_eco`` (failed on r23); the rail
        check, which fails on r23's grid and, in CI, on the slice's grid
        with one rail's vias removed
+
+Found after release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A case worked by hand through the AXI port's reset handling, then run in
+the bench, found one fault. Its fix changes which edge of the dsp reset the
+logic behind the port takes (the specification, Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The idle port chooses a memory read at cfg edge 402 and registers
+       its ready there. ``dsp_rst_n`` falls 283 ps after dsp edge 400. The
+       dsp reset is not yet asserted at 402, so the read is not held; the
+       dsp side takes the reset at edge 403 and the handshake comes at 404,
+       into logic in reset, and is answered SLVERR. An arm behaves the
+       same. The port cannot see every such pin in time: one that falls in
+       the dsp cycle ending at the choosing edge is first sampled there,
+       and a ready lowered at the odd dsp edge between would leave 1 ps of
+       the AXI output budget.
+     - serious
+     - The crossing and the capture controller with its memories take the
+       dsp reset one dsp edge after the rest of the dsp side, and the port
+       holds a memory read or an arm while the synchronizer's third flop,
+       that reset two dsp edges ahead, is asserted at the choosing edge.
+       An open access ends with SLVERR on either reset.
+     - ``reset_dsp`` (memory reads and arms with the pin falling in each
+       cycle from two before the choosing edge to the handshake; fails on
+       the unrepaired port); sign-off fault ``access_held_on_dsp_reset``

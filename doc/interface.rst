@@ -86,7 +86,9 @@ address name         type fields (reset value)
 Fields that are not listed read as 0, and writes to them are ignored. Any
 other address below 0x2000 reads as 0 with OKAY and ignores writes.
 
-* ``STATUS.DSP_RESET`` is 1 while the dsp side is held in reset.
+* ``STATUS.DSP_RESET`` is 1 while the dsp side is held in reset. The logic
+  behind memory reads and arms takes the dsp reset one dsp edge later and
+  leaves it one edge later (Resets at the ports).
   ``STATUS.RUNNING`` is 1 from the cycle in which RUN opens the gates until
   the sequencer has closed them again. It is undefined while ``DSP_RESET``
   reads 1, because the dsp reset forces the gates open and resets the
@@ -146,12 +148,18 @@ both resets together                          both pins low together for at leas
                                               ``CAP_STATUS``. After a shorter overlap, or when one pin
                                               falls before the other domain's own reset has ended, it
                                               may clear or not.
-new memory read or arm during a dsp reset     held when the dsp reset is asserted at the cfg edge at
-                                              which the port chooses the access (the edge before the
-                                              handshake), which is from the third dsp edge after
-                                              ``dsp_rst_n`` falls. One chosen earlier is accepted and
-                                              completed with SLVERR. A read presented behind a held
-                                              arm waits with it.
+new memory read or arm during a dsp reset     accepted at no edge at which the logic behind it is in
+                                              reset, that is from the fourth dsp edge after
+                                              ``dsp_rst_n`` falls through the fifth after it rises.
+                                              The port chooses an access at the cfg edge before its
+                                              handshake, and holds it when the pin fell before the
+                                              dsp cycle that ends at that edge. A held access is
+                                              served after the reset as in normal operation. When
+                                              the pin falls in the dsp cycle that ends at the
+                                              choosing edge, or later, the access is accepted (at
+                                              the third dsp edge after the fall at the latest) and
+                                              completed with SLVERR, as in the next row. A read
+                                              presented behind a held arm waits with it.
 memory read or arm accepted before a dsp      completed with SLVERR (and ``axi_rdata`` 0). After such
 reset that asserts before it is answered      an arm, ``CAP_STATUS`` shows either its status from
                                               before the arm or a capture cut short.
@@ -220,7 +228,12 @@ Resets at the ports
 A reset pin must be held low for at least 8 dsp_clk cycles (``dsp_rst_n``) or
 4 cfg_clk cycles (``cfg_rst_n``). The registers of a domain take its reset
 from the third edge of its clock after the pin falls through the fourth after
-it rises, so a cfg reset clears RUN at the third cfg edge. ``dec_data``,
+it rises, so a cfg reset clears RUN at the third cfg edge. The logic behind
+the AXI port's memory reads and arms (the request crossing, the capture
+controller and the capture memories) takes the dsp reset one dsp edge later,
+from the fourth edge after ``dsp_rst_n`` falls through the fifth after it
+rises, so that the port, which chooses such an access one cfg cycle before
+its handshake, can hold every access that would meet that reset. ``dec_data``,
 ``dec_valid`` and the ``axi_*`` outputs are undefined until both resets have
 been applied after power-up, and what this document states of them holds from
 then. An AXI access presented in the first cycle after ``cfg_rst_n`` rises, or

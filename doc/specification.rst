@@ -631,6 +631,25 @@ asynchronous assertion therefore never reaches logic that keeps running. ASAP7
 scan flops have no reset pin, so every other register uses the synchronized
 reset synchronously. The slices receive a registered copy of the dsp reset.
 
+The logic behind the AXI port's memory reads and arms, that is both sides of
+the request crossing and the capture controller with its memories, takes the
+dsp reset from one more plain flop, one dsp edge after the rest of the dsp
+side (``access_reset``). The port chooses an access one cfg cycle, two dsp
+cycles, before its handshake, and its readies are registered at cfg edges:
+AXI4 allows no path from an input to an output, and a ready lowered at the
+dsp edge between two cfg edges would leave 1 ps of the 941 ps to the next
+cfg edge beside the 940 ps that the outside of the block is given. A reset
+that the logic behind the port
+already takes at the handshake edge must therefore be seen at the choosing
+edge. The port reads the synchronizer's third flop (``access_reset_ahead``),
+which is ``access_reset`` two dsp edges ahead, and holds a memory read or an
+arm while it is asserted at the choosing edge. So no such access has its
+handshake at an edge at which the logic behind it is in reset. The third
+flop is read one dsp period after it samples the asynchronous assertion, as
+the fourth flop reads it. A pin that falls in the dsp cycle that ends at
+the choosing edge is not yet seen there: that access is accepted one edge
+before the logic behind it takes the reset, and completed with SLVERR.
+
 ============ ===================================================== =================
 reset        effect                                                minimum length
 ============ ===================================================== =================
@@ -650,9 +669,12 @@ accepts a transfer while the logic behind it is in reset. During a dsp reset
 the AXI port still serves the configuration registers, holds a new access to
 a dsp-side resource (a memory read or an arm) until the reset ends, completes
 one already accepted with SLVERR, and shows the reset in ``STATUS.DSP_RESET``.
-During a cfg reset the AXI port accepts nothing. The minimum lengths cover the
-four synchronizing stages, the slices' registered copy, the forced opening of
-the gates and one cycle of the other domain's clock.
+An open memory read or arm ends with SLVERR when the port sees either the dsp
+reset or ``access_reset``, because while the crossing clears, its acknowledge
+can differ from the one the port has seen for one dsp cycle. During a cfg
+reset the AXI port accepts nothing. The minimum lengths cover the five
+synchronizing stages, the slices' registered copy, the forced opening of the
+gates and one cycle of the other domain's clock.
 
 Modes
 -----
