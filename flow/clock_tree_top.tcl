@@ -526,8 +526,22 @@ if {$cfg_start ne ""} {
 }
 foreach gate $gates {
     if {![string match u_gate_slice* [$gate getName]]} {
-        set start [lindex [lsearch -all -inline -not [lmap iterm [[output_net $gate] getITerms] {
-            expr {[$iterm isInputSignal] && ![is_east_trunk $iterm] ? $iterm : ""}}] ""] 0]
+        set loads [lsearch -all -inline -not [lmap iterm [[output_net $gate] getITerms] {
+            expr {[$iterm isInputSignal] && ![is_east_trunk $iterm] ? $iterm : ""}}] ""]
+        set start [lindex $loads 0]
+        # A region with a single register outside the strips gets no tree
+        # from the builder, which hangs the register on the gate itself. It
+        # gets a buffer of its own, so that the branch starts at a buffer
+        # like every other.
+        if {[llength $loads] == 1 && [[[$start getInst] getMaster] isSequential]} {
+            set buffer [add_buffer -load_pins [list [sta::find_pin [$start getName]]] -buffer_cell $clock_pad_buffer \
+                -location [pin_center $start] -buffer_name [string map {u_gate_ "" .u_icg ""} [$gate getName]]_clock_buffer]
+            [output_net $buffer] setSigType CLOCK
+            set start [$buffer findITerm A]
+            puts "[$gate getName]: its only register outside the strips gets a buffer"
+        } elseif {[llength $loads] > 1} {
+            error "[$gate getName] drives [llength $loads] loads after the tree, one expected"
+        }
         if {$start ne ""} {
             lappend branches [$gate getName] $start
         }
