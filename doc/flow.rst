@@ -88,7 +88,11 @@ ports in the functional mode, and expects five variants of its harnesses,
 each with a fault that does show, to fail (record "Mutant survivors"). It
 also proves that a dsp reset zeroes ``dec_data`` and ``dec_valid`` from its
 third edge whatever the power-up state, and expects the survivor that
-breaks this rule (top 109 of the repaired RTL's draw) to fail it.
+breaks this rule (top 109 of the repaired RTL's draw) to fail it. The
+harness of SRAM 3's survivor wires the reset synchronizers as the top
+does, with the crossing and the capture controller on the later dsp reset
+that the specification's Resets section describes, and puts no bound on
+the length of a reset pulse.
 
 Report scripts
 --------------

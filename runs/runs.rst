@@ -129,3 +129,7 @@ slice's core or the top's die.
    v17, slice, b06010e, "signoff run --release on r26's build: PASS (28)", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "AXI port: requests withdrawn by a cfg reset, and clean run r26"
    r26, top, b06010e, "the repaired AXI port, top laid out again; ECO 65 cells; walnut_rx_eco sign-off FAIL only on faults (a fault of the frozen bench did not build); own checks PASS; hand-off targets passed (views +0.6 / -2.0 ps)", +29.2, 0, +3.1 (FF), 0, 0, "13,683", "58,071", "AXI port: requests withdrawn by a cfg reset, and clean run r26"
    r26, top, fb5cada, "walnut_rx_eco sign-off again on r26's build with the mended fault: SIGNOFF PASS (31, faults 5 of 5)", +29.2, 0, +3.1 (FF), 0, 0, "13,683", "58,071", "AXI port: requests withdrawn by a cfg reset, and clean run r26"
+   f07, top, ed02f7d, "tests/formal/run.sh on the repaired reset wiring: proof_sram failed first on 486dd13 (OKAY to a read never performed, after a dsp reset of one cycle), then passed; 11 of 11 as expected", --, --, --, --, --, --, --, "AXI port: memory reads and arms around a dsp reset, and run r27"
+   s12, top, a4b373a, "sign-off: lock, design, bench, coverage, mutants of walnut_rx on the repaired RTL; survivors 15, 26, 101, 105, 109 as in r26", --, --, --, --, --, --, --, "AXI port: memory reads and arms around a dsp reset, and run r27"
+   r27, slice, a4b373a, "r26's slice build taken over (inputs unchanged); sign-off PASS (27) with the new top RTL in its bench", +17.4, 0, +2.4 (FF), 0, 0, "42,518", "9,039", "AXI port: memory reads and arms around a dsp reset, and run r27"
+   r27, top, a4b373a, "make signoff's later steps: top laid out again (global route SS -7.8 ps, route 0 violations, electrical ECO two passes); ECO 65 cells, 228 nets rerouted; walnut_rx_eco sign-off PASS (31, faults 6 of 6); ir 2.08% and 2.04%; 161.02 mW", +31.0, 0, +2.5 (FF), 0, 0, "13,782", "58,071", "AXI port: memory reads and arms around a dsp reset, and run r27"

@@ -24,19 +24,19 @@ walnut_rx_eco,bench_idle_end_ns,3439
 walnut_rx_eco,bench_idle_start_ns,616
 walnut_rx_eco,bench_workload_end_ns,2934
 walnut_rx_eco,bench_workload_start_ns,98
-walnut_rx_eco,cell_area_um2,2898.53
+walnut_rx_eco,cell_area_um2,2933.95
 walnut_rx_eco,core_area_um2,57012.8
 walnut_rx_eco,die_area_um2,58070.6
 walnut_rx_eco,excepted_endpoints,340
 walnut_rx_eco,exceptions,14
-walnut_rx_eco,hold_slack_ns,0.003123
+walnut_rx_eco,hold_slack_ns,0.002493
 walnut_rx_eco,max_delays_ns,2.823
 walnut_rx_eco,period_ns,0.941
-walnut_rx_eco,power_mw,160.882
-walnut_rx_eco,setup_slack_ns,0.029174
-walnut_rx_eco,synth_cells,13683
-walnut_rx_eco,timed_endpoints,13368
-walnut_rx_eco,wire_length_um,260121
+walnut_rx_eco,power_mw,161.02
+walnut_rx_eco,setup_slack_ns,0.030989
+walnut_rx_eco,synth_cells,13782
+walnut_rx_eco,timed_endpoints,13372
+walnut_rx_eco,wire_length_um,272329
 walnut_slice,bench_bits_per_cycle,32
 walnut_slice,bench_cycles,27749
 walnut_slice,bench_idle_end_ns,3424

@@ -34,19 +34,26 @@ runs v15 and v16 passed too. Release 1.2 stays buildable: `make signoff` at its 
 368a8f3 rebuilds it, as its clean run r22 did. The releases, their commits
 and runs are in the Releases document in `doc/`.
 
-**Since release 2.0** the AXI port acts on a write, an arm or a memory read
-only at its handshake, so a request that a master withdraws as its cfg
-reset falls is not served (record "AXI port: requests withdrawn by a cfg
-reset, and clean run r26"). The top's RTL changed, so run r26 ran the steps
-of `make signoff` from an empty build at commit b06010e: the slice came out
-as release 2.0's (SIGNOFF PASS, and PASS with 28 checks in its release run
-v17), and the new top, with the same outline, took the `LOOP_FREQ` ECO with
-65 cells. Its first sign-off failed only the `faults` check, on a fault of the
-frozen bench that no longer built beside the new bench test; with that
-fault mended, sign-off of walnut_rx_eco on r26's build gave SIGNOFF PASS
-(31 passed). r26's top has +29.2 ps of setup at SS and +3.1 ps
-of hold at FF, 160.9 mW, its own checks passed, and its views lie within
-+0.6 and -2.0 ps of flat timing. No release has been declared on it.
+**Since release 2.0** two faults of the AXI port were repaired. The port
+acts on a write, an arm or a memory read only at its handshake, so a request
+that a master withdraws as its cfg reset falls is not served (record "AXI
+port: requests withdrawn by a cfg reset, and clean run r26"). And no memory
+read or arm is accepted at an edge at which the logic behind it is in
+reset: the crossing and the capture controller with its memories take the
+dsp reset one dsp edge after the rest of the dsp side, and the port holds
+such an access while that reset, seen two dsp edges ahead, is asserted at
+the edge at which it chooses the access (record "AXI port: memory reads and
+arms around a dsp reset, and run r27"). The top's RTL changed, so run r27
+ran the steps of `make signoff` at commit a4b373a, with the slice's build
+taken over from r26, whose inputs were unchanged: the slice's sign-off gave
+SIGNOFF PASS (27 passed) on the new top RTL, and the new top, with the same
+outline, took the `LOOP_FREQ` ECO with 65 cells. Sign-off of walnut_rx_eco
+gave SIGNOFF PASS (31 passed, the faults 6 of 6): +31.0 ps of setup at SS
+and +2.5 ps of hold at FF, 161.0 mW, and drops of 2.08% and 2.04%.
+Its own checks passed (flat timing +17.4 ps of setup at SS, and +4.4 and
++2.5 ps of hold at FF in the functional and shift modes), its views lie
+within +2.4 and -2.4 ps of flat timing, and no hold violation is hidden or
+added by them. No release has been declared on r26 or r27.
 
 The figures below are those of release 2.0, run r24 and its release runs
 v13 and v14, unless another run is named.
@@ -102,9 +109,9 @@ Release 2.0:
   is argued, not run. The slice is proved with `test_mode` low only; in
   test mode the new clock gates load the taps and snapshots every cycle,
   where release 1.2 held them.
-- The repaired RTL draws different top mutants: r26's sign-off at
-  walnut_rx_eco leaves 15, 26, 101, 105 (release 2.0's 15, 26, 101 and 107)
-  and a new one, 109: the dsp reset inverted in the io gate's enable. From
+- The repaired RTL draws different top mutants: r26's and r27's sign-offs
+  at walnut_rx_eco leave 15, 26, 101, 105 (release 2.0's 15, 26, 101 and
+  107) and a new one, 109: the dsp reset inverted in the io gate's enable. From
   a power-up state in which the reset is seen from the first edge with that
   enable register low, the io region is never clocked during the reset and
   `dec_data` and `dec_valid` keep their power-up values. The bench starts
@@ -112,6 +119,27 @@ Release 2.0:
   passes on it too, so the bench misses it. A formal rule in
   `tests/formal` (outputs zero from the third dsp edge of a dsp reset,
   from any state) passes on the design and fails on the mutant.
+- The port cannot hold every memory read or arm that meets a dsp reset.
+  It chooses an access one cfg cycle before the handshake and registers its
+  readies there, so a `dsp_rst_n` that falls in the dsp cycle that ends at
+  the choosing edge, or later, is not seen in time: the access is accepted
+  at the third dsp edge after the fall at the latest, one edge before the
+  logic behind it takes the reset, and is answered SLVERR, while
+  `STATUS.DSP_RESET` may already read 1 at that handshake. Holding such an
+  access would need a ready lowered at the dsp edge between two cfg edges,
+  which leaves 1 ps of the 941 ps beside the AXI budget's 940 ps outside.
+  So the rule that no memory read or arm is accepted while the logic behind
+  it is in reset is met against that logic's own reset, which now starts at
+  the fourth dsp edge after the fall; accepting none from the third edge,
+  where the rest of the dsp side takes the reset, is not met.
+- By reading the RTL, not by a test: since the capture controller takes the
+  dsp reset one edge after the slices, a capture that a dsp reset cuts can
+  write one more word, the one that the slices deliver in the cycle in
+  which they take the reset. The bench's checks of a capture cut by a reset
+  (`COUNT` against the words written, and no word beyond it) pass.
+- The held-access test runs at the minimum reset length, with RUN set, on
+  one memory word per case; shorter resets are outside the specification
+  and only the proof of SRAM 3's survivor covers them.
 - Mutant survivors of release 2.0's release runs, with the testbench
   locked as release 1.2 has it (record "Mutant survivors", run f05): a
   stuck bit in slice 0's rotator Booth digit that only inputs `y` of
@@ -256,9 +284,10 @@ make handoff TOP_DESIGN=walnut_rx_eco   # the same five for the ECO'd top, into 
 ```
 
 `make signoff` took 3 h 22 min on 15 cores in r25, hand-off views and
-their reports included. The withdrawn-request test and the faults that
-undo the repair are in `eco/reset_withdraw_bench.patch` and
-`signoff/walnut_rx_eco.toml`. How each level is
+their reports included. The withdrawn-request test and the held-access
+test are in `eco/reset_withdraw_bench.patch` and
+`eco/resets_held_access_bench.patch`, and the faults that undo each repair
+in `signoff/walnut_rx_eco.toml`. How each level is
 built, the own checks that `make signoff` runs besides the sign-off command,
 and the scripts that serve the run records are described in the Flow and
 checks document in `doc/`.
