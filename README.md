@@ -133,9 +133,9 @@ Release 2.0:
   the fourth dsp edge after the fall; accepting none from the third edge,
   where the rest of the dsp side takes the reset, is not met.
 - By reading the RTL, not by a test: since the capture controller takes the
-  dsp reset one edge after the slices, a capture that a dsp reset cuts can
-  write one more word, the one that the slices deliver in the cycle in
-  which they take the reset. The bench's checks of a capture cut by a reset
+  dsp reset one edge after the rest of the dsp side, a capture that a dsp
+  reset cuts can write one more word, one that arrives at the edge at which
+  the rest of the dsp side takes the reset. The bench's checks of a capture cut by a reset
   (`COUNT` against the words written, and no word beyond it) pass.
 - The held-access test runs at the minimum reset length, with RUN set, on
   one memory word per case; shorter resets are outside the specification
